@@ -257,17 +257,21 @@ def moments(window4, c11, c12, c22, phase_a, phase_b, table):
 
 
 # SOLVER
+# The regularization is added to the diagonal of the five non-constant terms only, so that a
+# flat field is reproduced exactly. Every pivot is held at PIVOT_FLOOR or above.
+
+PIVOT_FLOOR = 256
 
 def solve(m, n, regularization, trace=None):
     """LDL' solve of the weighted normal equations; returns (beta0, beta_x, beta_y) as solver floats."""
     lam = regularization << 8
-    floor = int_to_sf(max(1, regularization) << 8)
+    floor = int_to_sf(PIVOT_FLOOR)
     a = [[SF_ZERO] * 6 for _ in range(6)]
     rhs = [SF_ZERO] * 6
     for i, (pi, qi) in enumerate(BASIS):
         for j in range(i + 1):
             pj, qj = BASIS[j]
-            value = m[(pi + pj, qi + qj)] + (lam if i == j else 0)
+            value = m[(pi + pj, qi + qj)] + (lam if i == j and i < 5 else 0)
             a[i][j] = int_to_sf(value)
         rhs[i] = int_to_sf(n[(pi, qi)])
     lower = [[SF_ZERO] * 6 for _ in range(6)]

@@ -1,0 +1,425 @@
+Huckaback-SKR specification
+===========================
+
+Huckaback-SKR is a steering kernel-regression 2x upscaler for one quarter-width stripe of the ISP zoom
+path. It takes 12-bit luma on a 24-bit AXI4-Stream, two pixels a beat, in lines of up to 512 pixels, and
+returns a stream of twice the width and height. Every output pixel is the constant term of a weighted
+second-order fit over a 4x4 input window. The weights follow a steering matrix taken from the local
+gradient covariance, and each pixel is fitted twice, the second time with the covariance refined by the
+first fit's slopes.
+
+The block is the flat top module ``huckaback_skr #(parameter LANES = 4)`` in ASAP7 with the core clock
+at 943 ps (1.06 GHz). ``LANES`` is 4 or 5 and is set from the first placed instance count. It has about
+49,000 placed instances and 6 + ``LANES`` SRAM macros (``fakeram7_256x32`` behind ``skr_sram_256x32``).
+The ports, registers, test port and every stream and collision rule are given in the interface
+description (``interface.rst``). The bit-accurate model is ``model/skr_arith.py`` (arithmetic) with
+``model/skr_model.py`` (frames and streams). The RTL must match it on every output pixel.
+
+Data flow and units
+-------------------
+
+Data moves from west to east along the strip.
+
+* **Input interface** (``skr_input``). A two-entry skid buffer on ``s_axis_``, the stream rules against
+  the frame size latched at the start of frame, and the line buffer writes. Each beat is one line
+  buffer word.
+* **Line buffers** (six ``skr_sram_256x32``). Input row r is kept in SRAM r mod 6. Word x/2 holds
+  pixel x in bits 11:0 and pixel x+1 in bits 23:12.
+* **Window former** (``skr_window``). Reads the five window rows and builds the 5x5 window centred on
+  input pixel (x, y), with rows and columns outside the frame replicated from the nearest edge.
+* **Gradient and covariance unit** (``skr_gradcov``). Forms the covariance G of the 5x5 window and the
+  steering matrix C through ``skr_steer``. It is serial and shares its multipliers.
+* **Dispatcher** (``skr_dispatch``). Builds one job for every output pixel in output raster order and
+  sends it east on the job bus to lane n mod ``LANES``, where n counts jobs from 0 at each start of
+  frame. It keeps four credits for every lane.
+* **Fit lanes** (``skr_lane``, ``LANES`` copies). Each lane has its own kernel-profile table
+  (``skr_sram_256x32``), a weight unit, a moment accumulator, the two-context ``skr_solver`` and a refine
+  unit with its own ``skr_steer``.
+* **Output assembler** (``skr_output``). Pops lane results in the same round robin, pairs them into
+  beats, returns credits and drives ``m_axis_``.
+* **Register port, test port and BIST.** The register port crosses from ``ctrl_clk`` to the core
+  domain, where all settings, status and tables live. The test port runs on ``jtag_tck``. The BIST
+  controller (``skr_bist``) runs March C- on every macro on ``core_clk``.
+
+Output pixel (2x+a, 2y+b) lies at input coordinate (x + a/2 - 1/4, y + b/2 - 1/4). All four output
+pixels around input pixel (x, y) use the covariance of the 5x5 window centred on (x, y). The fit window
+is columns a to a+3 and rows b to b+3 of that 5x5 window.
+
+Line buffer schedule
+~~~~~~~~~~~~~~~~~~~~
+
+Window y produces output rows 2y and 2y+1. It starts only when input row min(y+2, H-1) is complete, and
+input row r may be written only after window r-3 has started (or when r < 3). Window y reads rows y-2 to
+y+2, and row r shares its SRAM with row r-6, which window r-4 read last. The two rules therefore keep
+reads and writes apart on every macro. The last three windows (y = H-3 to H-1) need no input beyond row
+H-1, so a frame flushes without help from the next frame.
+
+Job bus
+~~~~~~~
+
+A job is a 384-bit word J sent in six 64-bit beats (beat k is J[64k+63:64k]) on ``job_valid``,
+``job_lane[2:0]``, ``job_beat[2:0]`` and ``job_data[63:0]``. The bus is daisy-chained east with a
+register stage at the west edge of every lane.
+
+============  ===============================================================
+bits          field
+============  ===============================================================
+[191:0]       4x4 window, pixel (row r, column c) at [12*(4r+c) +: 12], row 0 north, column 0 west
+[217:192]     G11, 26-bit unsigned
+[244:218]     G12, 27-bit signed
+[270:245]     G22, 26-bit unsigned
+[286:271]     C11, 16-bit unsigned 8.8
+[302:287]     C12, 16-bit signed 8.8
+[318:303]     C22, 16-bit unsigned 8.8
+[319]         phase a (column)
+[320]         phase b (row)
+[321]         sof, first pixel of the frame
+[322]         eol, last pixel of an output row
+[323]         eof, last pixel of the frame (also the last pixel of a closed frame)
+[383:324]     zero
+============  ===============================================================
+
+A lane returns ``res_valid``, ``res_pixel[11:0]`` and ``res_flags[2:0]`` (eof, eol, sof) from a result
+FIFO of at least four entries and pops it on ``res_pop``. The output assembler returns one
+``credit_return`` pulse for every popped result.
+
+Pipeline and lane timeline
+--------------------------
+
+Every lane runs a free 64-cycle slot counter (``slot_cycle``) while it has work. A lane holds three
+pixels in flight, and each slot carries one step of each of them.
+
+================================  ==========================================================
+slot cycle                        activity
+================================  ==========================================================
+0 to 15 of slot t                 first-pass taps of job J(t), one tap and one table read a cycle
+24 of slot t                      solver context 0 starts the first solve of J(t)
+8 of slot t+1                     first solve of J(t) done (at most 48 cycles)
+8 to 39 of slot t+1               refine of J(t): new G, new C
+40 to 55 of slot t+1              second-pass taps of J(t)
+0 to 48 of slot t+2               solver context 1 runs the second solve of J(t), then the
+                                  result goes to the result FIFO
+================================  ==========================================================
+
+The solver starts context 1 at slot cycle 0 and context 0 at slot cycle 24 of every slot, with or
+without a job, and ignores the results of empty slots. Each solve must finish within 48 cycles of its
+start, and an assertion in the RTL checks the latency. The solver factorizes the 6x6 system column by
+column and forms the next pivot as a(k+1,k+1) - a(k+1,k)^2 r(k), with the square computed while the
+reciprocal r(k) runs. With a four-stage reciprocal one solve takes 1 + 5 x 6 + 4 + 3 x 2 = 41 cycles.
+The two contexts fill each other's waiting cycles, because the reciprocal recurrence cannot be
+pipelined away.
+
+The table is read in cycles 0 to 15 and 40 to 55 only, so one SRAM port serves both passes. A job is
+accepted in every slot. Its result leaves 2 x 64 + 48 = 176 cycles after its first tap, within the
+192 cycles that three slots give. ``skr_steer`` has a latency of at most 22 cycles and accepts a start
+every 24 cycles.
+
+Throughput
+----------
+
+Each lane finishes one pixel every 64 cycles, so the block delivers one output pixel every 64 /
+``LANES`` cycles.
+
+=========  ================  ====================
+LANES      cycles a pixel    output rate
+=========  ================  ====================
+4          16                66.28 Mpixel/s
+5          12.8              82.85 Mpixel/s
+=========  ================  ====================
+
+A 960-pixel output stripe at 2160 lines and 30 frames a second needs 960 x 2160 x 30 = 62.21 Mpixel/s,
+so four lanes leave 6.5% for row turnaround and the end of frame. While input rows are available the
+dispatcher issues jobs back to back across output rows, so row turnaround costs no slot. At the end of a frame the last three windows
+(3 x 2 x 2W jobs, 92,160 cycles at W = 480 with four lanes) are processed after the last input line
+arrives, and the next start of frame waits until the last output beat has gone.
+
+The front end keeps pace. The gradient and covariance unit makes one G and C for every two jobs, that
+is every 32 cycles with four lanes and every 25.6 cycles with five, against the 24 cycles of
+``skr_steer``. A job takes six bus beats, well inside the 12.8 cycles between jobs at five lanes. The
+input needs W/2 beats for every 4W output pixels, so the input stream is paced by the line buffer
+rules, not by the port.
+
+The workload run of the testbench measures the output rate over full-width rows of a sustained textured
+frame and reports it as ``FIGURE output_mpix_per_s``. The goal is at least 62.2.
+
+Datapath arithmetic
+-------------------
+
+The arithmetic is defined by ``model/skr_arith.py``, and the steps below restate it. Shifts of signed
+values are arithmetic (they round toward minus infinity), and integer division rounds down.
+
+Gradients and covariance
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the 5x5 window w[r][c] and cells i, j = 0 to 3::
+
+    gx = w[i][j+1] + w[i+1][j+1] - w[i][j] - w[i+1][j]
+    gy = w[i+1][j] + w[i+1][j+1] - w[i][j] - w[i][j+1]
+    G11 = (sum gx*gx) >> 4     G12 = (sum gx*gy) >> 4     G22 = (sum gy*gy) >> 4
+
+A gradient fits 14 bits signed. G11 and G22 are at most 16 x 8190^2 / 16, which fits 26 bits unsigned,
+and G12 fits 27 bits signed.
+
+Steering matrix
+~~~~~~~~~~~~~~~
+
+``steer(G11, G12, G22, floor, gain)`` gives C = gain (G' + sqrt(det G') I) / (trace G' + 2 sqrt(det G'))
+in 8.8 fixed point, where G' is G with the floor added to its diagonal.
+
+#. f = max(1, floor), a = G11 + f, c = G22 + f, b = G12.
+#. s = max(0, bitlength(a + c) - 16), then a, b and c are shifted right by s.
+#. det = max(0, a c - b^2), r = isqrt(det) (rounded down), d = a + c + 2r, q = 2^24 / d.
+#. u11 = ((a + r) q) >> 8, u22 = ((c + r) q) >> 8, u12 = (b q) >> 8.
+#. C11 = min(65535, (gain u11) >> 16), C22 likewise, C12 = (gain u12) >> 16 clamped to -32768..32767.
+
+With the default gain of 2.0 (0x0200) a flat window gives C11 = C22 = 1.0 (256) and C12 = 0.
+
+Weights
+~~~~~~~
+
+Tap k (0 to 3) of a row or column lies at u = 4k - 7 + 2p quarter pixels from the output pixel, where p
+is the phase (a for columns, b for rows). For every tap of the 4x4 window:
+
+#. Q = C11 ux^2 + 2 C12 ux uy + C22 uy^2, and Q = 0 when negative.
+#. index = Q >> 8, fraction = Q & 255. An index above 255 becomes 255 with fraction 0.
+#. The table word at index gives value (bits 15:0, unsigned) and slope (bits 31:16, signed).
+#. w = value + ((slope x fraction) >> 8), clamped to 0..65535.
+
+Moments
+~~~~~~~
+
+The moment accumulator adds one tap a cycle into exact integers::
+
+    M(p,q) = sum w ux^p uy^q                  for p + q <= 4 (15 moments)
+    N(p,q) = sum ((w x pixel) >> 12) ux^p uy^q   for p + q <= 2 (6 moments)
+
+The order is that of ``MOMENTS`` and ``RHS_MOMENTS`` in the model, (0,0), (1,0), (0,1), (2,0), (1,1),
+(0,2) and so on by total degree. With offsets of at most 7 quarter pixels, an M moment fits 34 bits
+signed and an N moment 28 bits signed.
+
+Solver float
+~~~~~~~~~~~~
+
+The solver works in a 25-bit float {sign, exponent[7:0], mantissa[15:0]} with value (-1)^sign x
+mantissa / 2^15 x 2^(exponent - 128). The mantissa is normalized (bit 15 set), and zero is the all-zero
+word. An exponent below 1 gives zero, and one above 255 saturates to exponent 255 with mantissa 0xFFFF.
+
+* Integer to float keeps the top 16 bits of the magnitude and drops the rest.
+* Multiply forms the 32-bit mantissa product, normalizes by at most one place and truncates to 16 bits.
+* Add aligns the smaller operand with two guard bits (operands more than 17 places apart add nothing),
+  adds or subtracts, renormalizes and truncates. Equal magnitudes of opposite sign give zero.
+* Reciprocal takes a 64-entry seed, round(2^23 / (129 + 2i)), indexed by mantissa bits 14:9, and one
+  Newton step: e = (m x seed) >> 15, refined = (seed x (2^17 - e)) >> 16, normalized by truncation,
+  with exponent 239 - exponent + bitlength(refined).
+
+Solve
+~~~~~
+
+The basis is (x^2, xy, y^2, x, y, 1). The normal matrix is A(i,j) = M(pi+pj, qi+qj), with lambda =
+REGULARIZATION x 256 added to the diagonal of the five non-constant terms, and the right-hand side is N(pi, qi). Both are converted to
+solver floats. For k = 0 to 5:
+
+#. The pivot is A(k,k), raised to the floor of 256 when it is smaller (negative and zero pivots included).
+#. r(k) = recip(pivot), L(j,k) = A(j,k) r(k) for j > k, y(k) = rhs(k) r(k).
+#. For every i > k: A(i,i) -= (A(i,k) A(i,k)) r(k), A(i,j) -= A(i,k) L(j,k) for k < j < i, and
+   rhs(i) -= A(i,k) y(k).
+
+Only the last three unknowns are solved back, beta0 = y(5), beta_y = y(4) - L(5,4) beta0 and beta_x =
+(y(3) - L(4,3) beta_y) - L(5,3) beta0. The constant term beta0 is in units of 2^-12 pixel, because the
+right-hand side carries pixel / 4096.
+
+Refinement and output
+~~~~~~~~~~~~~~~~~~~~~
+
+The refine unit adds the first fit's slope outer product to G. With gamma = float(REFINE_GAIN), each term
+is the product in solver floats scaled by 2^22 and truncated toward zero::
+
+    d11 = trunc(beta_x beta_x gamma 2^22)   clamped to 0..2^26-1
+    d12 = trunc(beta_x beta_y gamma 2^22)   clamped to -2^26..2^26-1
+    d22 = trunc(beta_y beta_y gamma 2^22)   clamped to 0..2^26-1
+
+G'' = G + d, clamped to the G ranges, and C'' = steer(G'', STEER_FLOOR, STEER_GAIN). The second pass
+uses C'' over the same window and table. The output pixel is round(beta0 x 2^12) of the second fit,
+clamped to 0..4095 (negative values give 0).
+
+The regularization leaves the constant term alone, so a flat field is reproduced exactly (a field of
+2000 gives 2000 with the default settings). A first version added lambda to all six terms, and it pulled
+the output toward zero in proportion to lambda against the sum of the weights (2000 gave 1803).
+
+Fixed-point error
+~~~~~~~~~~~~~~~~~
+
+We compare the bit-accurate model with a double-precision fit of the same algorithm
+(``skr_model.error_statistics``). The double-precision fit uses the same tables and settings, with
+covariance, steering, interpolated weights, both solves and the refinement in double precision, and is
+rounded and clamped like the output. A second comparison uses the bit-accurate C and C'' in both
+passes, so that the weights are identical and only the moments and the solve differ. The frame is
+``textured_frame(512, 8, seed=1)`` (a ramp, two oriented gratings, a bright disc, vertical bars of 24
+pixels and Gaussian noise of 40 LSB), with default settings and ``profile_table()`` in all four lanes.
+
+=====================  ==============  ===============  ========================
+comparison             max error       mean error       output pixels that differ
+=====================  ==============  ===============  ========================
+whole algorithm        1 LSB           0.113 LSB        11.3%
+same weights           1 LSB           0.086 LSB        8.6%
+=====================  ==============  ===============  ========================
+
+A 128x32 frame (seed 2, four lanes) gives a maximum of 2 LSB and a mean of 0.115 LSB for the whole
+algorithm, and a 64x16 frame (seed 3, five lanes) 1 LSB and 0.125 LSB. The figures come from
+``error_statistics`` run on the model as committed with this document.
+
+Memories
+--------
+
+Every macro is a ``fakeram7_256x32`` (8.36 x 42 um, pins on M4 along one vertical edge) inside
+``skr_sram_256x32``, which also holds the BIST input multiplexer, the comparator and the result
+registers. Read data is valid in the cycle after a read and holds while the macro is not enabled. The
+design never uses read data without a read in the previous cycle.
+
+=================  ==========  ===============================================================
+macros             BIST index  use
+=================  ==========  ===============================================================
+6 line buffers     0 to 5      input row r in macro r mod 6, two pixels a word
+LANES tables       6 and up    kernel profile of lane n, 16-bit value and 16-bit slope a word
+=================  ==========  ===============================================================
+
+Tables are loaded through the register port while the pipeline is idle. BIST leaves tables and line
+buffers undefined, so tables are loaded again after a run.
+
+Clocks, resets and modes
+------------------------
+
+The three clocks are asynchronous to each other.
+
+==============  ===============  ===============================================================
+clock           period           domain
+==============  ===============  ===============================================================
+``core_clk``    943 ps           pixel streams, pipeline, settings, status, tables, BIST
+``ctrl_clk``    3.759 ns         register port handshake
+``jtag_tck``    20 ns            test port
+==============  ===============  ===============================================================
+
+Register requests cross to the core by a four-phase handshake on two-flop synchronizers (``skr_sync``)
+in both directions. The BIST start crosses from TCK to the core as a synchronized level, and BIST done
+and refused cross back the same way. Fail flags and addresses are stable once done is set, and the TAP
+captures them masked with the synchronized done. Test mode leaves the TCK domain as a static level.
+
+Each domain has its own ``skr_reset_sync`` (asynchronous assertion, release after two flops), bypassed in
+test mode. Logic uses the synchronized reset synchronously, because ASAP7 has no scan flop with an
+asynchronous reset. The TAP controller, the instruction register, the scan configuration register, the
+BIST start level and the TDO enable are cleared directly by ``jtag_trst_n`` and are not on scan chains,
+so test mode is 0 from the moment TRST falls, with TCK running or not. ``core_clk`` and ``ctrl_clk`` must
+run during their resets. The effect and the minimum length of each reset are given in the interface
+description.
+
+=============  =====================================  =================================================
+mode           clocks                                 held by case analysis
+=============  =====================================  =================================================
+``func``       functional periods, asynchronous       test mode 0, ``scan_en`` 0
+``shift``      all three at 5 ns as one tester clock  test mode 1, ``scan_en`` 1, ``jtag_tms`` 0,
+                                                      ``jtag_trst_n`` 1, TAP state Run-Test/Idle
+``capture``    functional periods, asynchronous       test mode 1, ``scan_en`` 0
+``bist``       functional periods, asynchronous       test mode 0, ``scan_en`` 0, SRAM inputs from BIST
+=============  =====================================  =================================================
+
+The test port budgets apply in ``func``, ``capture`` and ``bist``. In ``shift`` the TAP holds its state
+in Run-Test/Idle while TCK pulses, so its pins carry no timed path. The flow's own SDC leaves
+``scan_en`` and test mode free so that shift paths get hold repair at the fast corner. ``scan_en`` is
+also the test enable of every clock gate.
+
+Floorplan
+---------
+
+The outline is a 4:1 strip, long side east to west, with the noise-reduction block to the north and the
+compositor to the south. Our first estimate is 14,000 scan flops at 0.36 um2 and 35,000 other cells at
+0.10 um2, 8,540 um2 of cells, plus 3,500 um2 for ten macros. At 54% utilization that is 22,300 um2, a
+core of about 300 x 75 um. The outline is set again from the placed and repaired design so that cells,
+taps and macros fill 54% of the core.
+
+=======================  ===========  ==================================================================
+region, west to east     width        contents
+=======================  ===========  ==================================================================
+west end and front end   about 110    six line buffers against the north edge in mirrored pairs
+                         um           whose pins face a shared channel, with room for hold buffers at
+                                      each channel mouth. Below them the input interface, register
+                                      port, TAP, BIST controller and reset synchronizers, next to their
+                                      ports. East of them the window former, the gradient and
+                                      covariance unit and the dispatcher.
+lane slices              about 47 um  one lane each, its table against the north edge with pins facing
+                         each         the lane logic, and the job bus register at the west edge. The
+                                      last slice also holds the output assembler at its east end.
+=======================  ===========  ==================================================================
+
+Each region's width comes from its own unit's placed area at 54%, so that no region is much denser than
+the block. Lane regions are guides, not fences, so that repair and clock buffers can settle at their
+edges.
+
+* Pins. ``s_axis_`` on the west edge and ``m_axis_`` on the east edge. The ``reg_``, ``jtag_`` and
+  ``scan_`` ports, ``ctrl_clk``, ``ctrl_rst_n`` and ``core_rst_n`` in the west third of the south edge,
+  near their synchronizers. ``core_clk`` at the middle of the south edge.
+* Macros. Against the north edge, on the manufacturing grid, with halos for the power straps and
+  keep-outs over the pin channels. Macros block M1 to M4, so buses cross them on M5 to M7.
+* Clock. A trunk of our own along the centre line of the strip from the middle of the south edge, with
+  one branch for each lane slice and one for the west end. The tree builder finishes below the branch
+  taps. SRAM clock pins join the register tree.
+* Power. Cell rails on M1 and M2, joined by via stacks to a mesh on M8 and M9, with short M5 straps over
+  every macro to reach its M4 pins. Signals use M1 to M7. The IR check takes its sources at the bumps on
+  a 50 um pitch for each rail and each SRAM at 2 mW. The limit is 3% at 1.25 times the full-load
+  workload, which is 2.4% at the workload's own power.
+
+Timing budgets
+--------------
+
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and nets and 10% on
+the typical-only SRAM views.
+
+=========================================  ==========
+item                                       ps
+=========================================  ==========
+period                                     943
+setup uncertainty                          28
+scan flop clock to output at SS            70 to 115
+setup through the scan multiplexer         about 25
+OCV on the clock path                      about 20
+logic and wire in one stage                about 750
+hold uncertainty                           8
+=========================================  ==========
+
+A 16x16 multiplier takes two stages, a 34-bit adder or a 16-bit shifter with leading-zero count one.
+The reciprocal takes at most four stages. Placed timing at SS must be within about 5% of the period
+before routing.
+
+==================  ==============  ===========================================================
+interface           outside         inside the block
+==================  ==============  ===========================================================
+``s_axis_``         380 ps          943 - 380 - 28 = 535 ps from pin to boundary flop and from
+                                    flop to ``s_axis_tready``
+``m_axis_``         425 ps          490 ps, including ``m_axis_tready`` to the load enable of
+                                    the output stage
+``reg_``            2.07 ns         3.759 - 2.07 - 0.028 = 1.66 ns
+``jtag_``           8 ns            12 ns for TMS and TDI, 2 ns for TDO launched on the falling edge
+``scan_``           2.25 ns         2.72 ns in ``shift`` only
+==================  ==============  ===========================================================
+
+Size budget
+-----------
+
+=========================================  ======================
+unit                                       placed instances
+=========================================  ======================
+fit lane                                   7,500 each
+gradient and covariance unit               4,000
+input interface and window former          2,000
+dispatcher and output assembler            1,500
+register port                              1,200
+TAP and BIST                               2,500
+added by the flow                          7,000
+total at LANES = 4                         48,200
+total at LANES = 5                         55,700
+=========================================  ======================
+
+The flow adds about 2,100 hold buffers on the SRAM inputs, 3,900 on scan paths at FF, 600 clock
+buffers and the lockup latches. The first synthesis and placement correct these figures, and
+``LANES`` is then set to come nearest 49,000 placed instances. Scan uses 20 chains within 8 flops of
+each other, placement-ordered, with no hop over 40 um and a lockup latch wherever a chain changes
+clock domain. At most 35% of instances are SLVT.
