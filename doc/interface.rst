@@ -142,7 +142,7 @@ A sticky bit is cleared by writing 1 to it. An event in the same cycle as the cl
 bit set.
 
 The pipeline is idle when ENABLE is 0, no frame is in flight and BIST is not running. Table accesses are
-performed only when it is idle. A broadcast read returns 0.
+performed only when it is idle. A broadcast read returns 0 and is never refused. Table accesses are also refused while a BIST start is being decided.
 
 Test port
 ---------

@@ -10,7 +10,7 @@ gds = "build/flow/6_final.gds"
 # SRAM MODEL
 [[macro]]
 name = "fakeram7_256x32"
-model = ["tb/skr_fault_pkg.sv", "tb/fakeram7_256x32.sv"]
+model = ["tb/fakeram7_256x32.sv"]
 
 # MODES
 [[mode]]

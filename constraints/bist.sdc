@@ -1,0 +1,109 @@
+# CLOCKS
+create_clock -name core_clk -period 943 [get_ports core_clk]
+create_clock -name ctrl_clk -period 3759 [get_ports ctrl_clk]
+create_clock -name jtag_tck -period 20000 [get_ports jtag_tck]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# CROSSINGS
+# The three clocks are asynchronous. Each crossing keeps a bound of the faster
+# clock's period and loses its hold check, in place of clock groups, which
+# would leave it unbounded. Two-flop synchronizers and four-phase handshakes
+# carry every crossing, and handshake data is stable for several cycles of
+# both clocks before it is taken.
+set_max_delay -ignore_clock_latency 943 -from [get_clocks core_clk] -to [get_clocks ctrl_clk] ;# acknowledge level and read data to the register port
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ctrl_clk] ;# asynchronous, synchronized acknowledge
+set_max_delay -ignore_clock_latency 943 -from [get_clocks ctrl_clk] -to [get_clocks core_clk] ;# request level and held request fields
+set_false_path -hold -from [get_clocks ctrl_clk] -to [get_clocks core_clk] ;# asynchronous, synchronized request
+set_max_delay -ignore_clock_latency 943 -from [get_clocks core_clk] -to [get_clocks jtag_tck] ;# BIST done, refused and results to the test port
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks jtag_tck] ;# asynchronous, results read after the synchronized done
+set_max_delay -ignore_clock_latency 943 -from [get_clocks jtag_tck] -to [get_clocks core_clk] ;# BIST start level and static test mode
+set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks core_clk] ;# asynchronous, synchronized start level
+set_max_delay -ignore_clock_latency 3759 -from [get_clocks ctrl_clk] -to [get_clocks jtag_tck] ;# static test mode into the register port domain
+set_false_path -hold -from [get_clocks ctrl_clk] -to [get_clocks jtag_tck] ;# asynchronous
+set_max_delay -ignore_clock_latency 3759 -from [get_clocks jtag_tck] -to [get_clocks ctrl_clk] ;# static test mode into the register port domain
+set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks ctrl_clk] ;# asynchronous, test mode is static
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM has a typical view only, so it carries twice the margin.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
+
+# MODE
+# scan_en low: every scan flop takes D and every clock gate follows its enable
+set_case_analysis 0 [get_ports scan_en]
+# test mode 0: the scan configuration flop holds QN high, so the reset synchronizers are in the path
+set_case_analysis 1 [get_pins u_tap/test_mode_reg/QN]
+# BIST running: the BIST controller's active flop holds QN low, so every SRAM takes the BIST bus
+set_case_analysis 0 [get_pins u_bist/bist_active_reg/QN]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk ctrl_clk jtag_tck core_rst_n ctrl_rst_n jtag_trst_n}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast m_axis_tready}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {jtag_tms jtag_tdi}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {scan_en scan_in*}]
+set_load 4 [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tuser m_axis_tlast}]
+set_load 4 [get_ports {reg_ack reg_rdata*}]
+set_load 10 [get_ports jtag_tdo]
+set_load 4 [get_ports scan_out*]
+
+source /opt/signoff/sdc.tcl
+
+# PIXEL INPUT
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 380 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast}]
+set_input_delay {*}$outside -min 0 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast}]
+set_output_delay {*}$outside -max 380 [get_ports s_axis_tready]
+set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
+
+# PIXEL OUTPUT
+# m_axis_tready drives the output register's load enable without a flop, so
+# its path inside has 943 - 425 - 28 = 490 ps at SS.
+set_input_delay {*}$outside -max 425 [get_ports m_axis_tready]
+set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
+set_output_delay {*}$outside -max 425 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tuser m_axis_tlast}]
+set_output_delay {*}$outside -min 0 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tuser m_axis_tlast}]
+
+# REGISTER PORT
+set outside [at_mean_arrival ctrl_clk]
+set_input_delay {*}$outside -max 2070 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_input_delay {*}$outside -min 0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_output_delay {*}$outside -max 2070 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata*}]
+
+# TEST PORT
+# TDO leaves a falling-edge flop, half a TCK period ahead of the capturing edge.
+set outside [at_mean_arrival jtag_tck]
+set_input_delay {*}$outside -max 8000 [get_ports {jtag_tms jtag_tdi}]
+set_input_delay {*}$outside -min 0 [get_ports {jtag_tms jtag_tdi}]
+set_output_delay {*}$outside -max 8000 [get_ports jtag_tdo]
+set_output_delay {*}$outside -min 0 [get_ports jtag_tdo]
+
+# SCAN
+# scan_en is held low, so scan_in reaches only SI pins that no capture takes.
+# The ports are still timed against the core clock, at the stream budget.
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 380 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 380 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# RESETS
+# Each reset asserts asynchronously and releases through its domain's
+# synchronizer. The pin is bounded to one period of its domain, and the
+# input delay only gives the path a launching clock.
+set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports core_rst_n]
+set_input_delay {*}[at_mean_arrival ctrl_clk] 0 [get_ports ctrl_rst_n]
+set_input_delay {*}[at_mean_arrival jtag_tck] 0 [get_ports jtag_trst_n]
+set_max_delay -ignore_clock_latency 943 -from [get_ports core_rst_n] ;# asynchronous assertion, one core period
+set_false_path -hold -from [get_ports core_rst_n] ;# asynchronous pin
+set_max_delay -ignore_clock_latency 3759 -from [get_ports ctrl_rst_n] ;# asynchronous assertion, one ctrl period
+set_false_path -hold -from [get_ports ctrl_rst_n] ;# asynchronous pin
+set_max_delay -ignore_clock_latency 20000 -from [get_ports jtag_trst_n] ;# asynchronous clear of the TAP, one TCK period
+set_false_path -hold -from [get_ports jtag_trst_n] ;# asynchronous pin

@@ -1,0 +1,33 @@
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Cell rails on M1 and M2 reach a mesh on M8 and M9 through via stacks.
+# The rails run east-west like M8, so their stacks land on narrow upright M7
+# straps under each M9 strap, which also carry the mesh down between M8 straps.
+# The cut pitches keep the vias at the spacing that the rule deck wants (V6 and
+# V8 fail at pdngen's default arrays).
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.0 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SRAM GRID
+# The SRAM supply pins are M4 bars across the macro. Short M5 straps over each
+# macro cross them and climb to the M8 mesh.
+define_pdn_grid -name sram -macro -cells fakeram7_256x32 -voltage_domains CORE \
+  -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.48 -pitch 2.16 -offset 1.08
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+pdngen

@@ -1,0 +1,23 @@
+// Reset synchronizer with asynchronous assertion and synchronous release.
+module skr_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic stage1;
+  logic stage2;
+
+  // The flops have no asynchronous clear, because the kit has no scan flop
+  // with one. Assertion goes around them through the AND below, and the clock
+  // must run during reset so that both stages are low before release.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n_in;
+    stage2 <= stage1 & rst_n_in;
+  end
+
+  // Test mode hands the pin straight to the domain
+  assign rst_n_out = test_mode ? rst_n_in : (stage2 & rst_n_in);
+
+endmodule
