@@ -19,10 +19,6 @@ set_max_delay -ignore_clock_latency 943 -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks jtag_tck] ;# asynchronous, results read after the synchronized done
 set_max_delay -ignore_clock_latency 943 -from [get_clocks jtag_tck] -to [get_clocks core_clk] ;# BIST start level and static test mode
 set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks core_clk] ;# asynchronous, synchronized start level
-set_max_delay -ignore_clock_latency 3759 -from [get_clocks ctrl_clk] -to [get_clocks jtag_tck] ;# static test mode into the register port domain
-set_false_path -hold -from [get_clocks ctrl_clk] -to [get_clocks jtag_tck] ;# asynchronous
-set_max_delay -ignore_clock_latency 3759 -from [get_clocks jtag_tck] -to [get_clocks ctrl_clk] ;# static test mode into the register port domain
-set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks ctrl_clk] ;# asynchronous, test mode is static
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -86,13 +82,11 @@ set_output_delay {*}$outside -max 8000 [get_ports jtag_tdo]
 set_output_delay {*}$outside -min 0 [get_ports jtag_tdo]
 
 # SCAN
-# scan_en is held low, so scan_in reaches only SI pins that no capture takes.
-# The ports are still timed against the core clock, at the stream budget.
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 380 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 380 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# The limits give the scan ports a budget in shift only. Here scan_en is held
+# low, so each chain's first SI pin captures nothing and the last flop's output
+# is not observed.
+set_false_path -from [get_ports scan_in*] ;# SI pins capture nothing while scan_en is low
+set_false_path -to [get_ports scan_out*] ;# chain outputs are observed only while shifting
 
 # RESETS
 # Each reset asserts asynchronously and releases through its domain's

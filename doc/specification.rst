@@ -9,8 +9,10 @@ gradient covariance, and each pixel is fitted twice, the second time with the co
 first fit's slopes.
 
 The block is the flat top module ``huckaback_skr #(parameter LANES = 4)`` in ASAP7 with the core clock
-at 943 ps (1.06 GHz). ``LANES`` is 4 or 5 and is set from the first placed instance count. It has about
-49,000 placed instances and 6 + ``LANES`` SRAM macros (``fakeram7_256x32`` behind ``skr_sram_256x32``).
+at 943 ps (1.06 GHz). ``LANES`` is 4 or 5 and is set from the first placed instance count. The plan
+estimated about 49,000 placed instances; the first synthesis of the RTL gave 266,420 cells at
+``LANES`` = 4 (the run record ``runs/r01_first_synthesis.rst``), so the size estimate is not met. It has
+6 + ``LANES`` SRAM macros (``fakeram7_256x32`` behind ``skr_sram_256x32``).
 The ports, registers, test port and every stream and collision rule are given in the interface
 description (``interface.rst``). The bit-accurate model is ``model/skr_arith.py`` (arithmetic) with
 ``model/skr_model.py`` (frames and streams). The RTL must match it on every output pixel.

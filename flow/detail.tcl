@@ -17,7 +17,10 @@ report_timing_summary stitched
 # Hold waits for the clock tree.
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# Only the worst path of each endpoint group is repaired, and the passes are
+# bounded: the trial netlist misses by about 2 ns in its RTL, which no resizer
+# closes, and repairing every failing endpoint ran for hours.
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 100
 
 # DETAILED PLACEMENT
 detailed_placement

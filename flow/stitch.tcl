@@ -140,6 +140,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # Where a hop is still too long (a sparse stretch of a band, or a chain end
 # far west of the riser), a flop near the middle of the hop is borrowed from
 # another chain that is no shorter. Lengths then differ by a few flops.
+# Stepping stones are never borrowed, or a chain end loses its way down.
 proc port_place {chain side} {
   set offset [expr {0.384 * ($chain + 1)}]
   return [list [expr {$::riser_x + ($side eq "in" ? -$offset : $offset)}] $::port_y]
@@ -165,6 +166,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     foreach flop $flops {
       set other [dict get $owner [lindex $flop 0]]
       if {$other == $chain || [llength [lindex $chains $other]] < $length - 2} continue
+      if {[dict exists $used [lindex $flop 0]]} continue
       set gap [distance $middle [lrange $flop 1 2]]
       if {$gap < $best_distance} { set best $flop; set best_distance $gap }
     }
