@@ -82,11 +82,13 @@ set_output_delay {*}$outside -max 8000 [get_ports jtag_tdo]
 set_output_delay {*}$outside -min 0 [get_ports jtag_tdo]
 
 # SCAN
-# The limits give the scan ports a budget in shift only. Here scan_en is held
-# low, so each chain's first SI pin captures nothing and the last flop's output
-# is not observed.
-set_false_path -from [get_ports scan_in*] ;# SI pins capture nothing while scan_en is low
-set_false_path -to [get_ports scan_out*] ;# chain outputs are observed only while shifting
+# scan_en is held low, so scan_in reaches only SI pins that capture nothing.
+# The ports keep the shift budget against the core clock.
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 2250 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 2250 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # RESETS
 # Each reset asserts asynchronously and releases through its domain's

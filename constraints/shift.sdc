@@ -57,15 +57,31 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 2250 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# FUNCTIONAL PORTS
-# The limits give the functional ports budgets outside shift only. While the
-# chains shift every flop takes SI and the TAP idles in Run-Test/Idle, so no
-# functional input is captured and no functional output is observed.
-set_false_path -from [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast m_axis_tready}] ;# pixel inputs are not captured while shifting
-set_false_path -to [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tuser m_axis_tlast}] ;# pixel outputs are not observed while shifting
-set_false_path -from [get_ports {reg_req reg_we reg_addr* reg_wdata*}] ;# register requests are not captured while shifting
-set_false_path -to [get_ports {reg_ack reg_rdata*}] ;# register outputs are not observed while shifting
-set_false_path -from [get_ports jtag_tdi] ;# TDI feeds only TAP shift registers, which Run-Test/Idle holds
+# PIXEL PORTS
+# The functional ports keep their budgets at the tester clock, as the
+# configuration's shift-mode port entries state, since scan flops still check
+# their D pins while they shift.
+set_input_delay {*}$outside -max 380 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast}]
+set_input_delay {*}$outside -min 0 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast}]
+set_output_delay {*}$outside -max 380 [get_ports s_axis_tready]
+set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
+set_input_delay {*}$outside -max 425 [get_ports m_axis_tready]
+set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
+set_output_delay {*}$outside -max 425 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tuser m_axis_tlast}]
+set_output_delay {*}$outside -min 0 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tuser m_axis_tlast}]
+
+# REGISTER PORT
+set outside [at_mean_arrival ctrl_clk]
+set_input_delay {*}$outside -max 2070 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_input_delay {*}$outside -min 0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_output_delay {*}$outside -max 2070 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata*}]
+
+# TEST PORT
+# TDI reaches only the shift registers, which Run-Test/Idle holds. TDO is low.
+set outside [at_mean_arrival jtag_tck]
+set_input_delay {*}$outside -max 2250 [get_ports jtag_tdi]
+set_input_delay {*}$outside -min 0 [get_ports jtag_tdi]
 
 # RESETS
 # The reset pins pass straight to their domains in test mode and are held

@@ -35,3 +35,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted by the flow after global placement"
+
+# PORT BUDGETS OUTSIDE THEIR LOCKED MODES
+# The locked limits time the scan ports in shift only and the functional ports
+# outside shift only. Every port still carries a delay in every mode, so these
+# entries give the same budgets in the other modes.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.25]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.07]
+output_ns = [0.0, 2.07]
+
+[[timing.port]]
+name = "jtag_tdi"
+modes = ["shift"]
+input_ns = [0.0, 2.25]

@@ -1,0 +1,16 @@
+Runs
+====
+
+One row a run that decided something, newest last. Slack is at SS (0.63 V, 100 C) with scan flops, clock
+gates, 5% derates (10% on the SRAM's typical-only view) and 28 ps of setup uncertainty, on estimated
+placement parasitics with ideal clocks. Area is the standard-cell and macro area over the core.
+
+=====  ===================================  ==================  ========  ==========  ========  ========  ====  ===============
+run    what                                 stage reached       WNS (ps)  TNS (ns)    hold      overflow  DRC   area
+=====  ===================================  ==================  ========  ==========  ========  ========  ====  ===============
+r01    first synthesis of the full RTL      synthesis           n/a       n/a         n/a       n/a       n/a   34,976 um2 cells
+r02    first placement on the floorplan     detailed placement  -539.6    -3,688      +4.3 ps   n/a       n/a   50% of core
+r03    function sign-off on the RTL         bench, mutants      n/a       n/a         n/a       n/a       n/a   n/a
+=====  ===================================  ==================  ========  ==========  ========  ========  ====  ===============
+
+No run has reached global routing, so overflow and DRC have no figure yet.
