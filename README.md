@@ -23,10 +23,10 @@ database, GDS or sign-off run yet.
 | output rate (workload, 512-pixel rows) | at least 62.2 Mpixel/s | 66.28 Mpixel/s | bench, r03 |
 | BIST cycles, all 10 macros | at most 4,000 | 2,569 | bench, r03 |
 | testbench runs | all pass | 11 of 11 | bench, r03 |
-| coverage (lines, branches) | 90% | passed | r03 |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | passed, 4 survivors in "all" | r03 |
+| coverage (lines, branches) | 90% each | 98.9%, 97.3% | r03 |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | r03 |
 | placed instances (plan) | about 49,000 | 253,499 cells synthesized | r01 |
-| synthesized cells (locked limit 1.5 x 98,000) | at most 147,000 | 253,499 | r01 |
+| synthesized cells, buffers and ties aside (1.5 x the locked 98,000) | at most 147,000 | 233,780 | r01 |
 | placed setup WNS at SS | about -47 ps or better | -539.6 ps (TNS -3,688 ns) | r02 |
 | placed hold WNS at SS | 0 or better | +4.3 ps | r02 |
 | outline | 4:1 strip, 54% utilization | 551.4 x 139.9 um die, 50% after repair | r02 |
@@ -35,7 +35,7 @@ database, GDS or sign-off run yet.
 | routing, DRC, LVS, IR drop, sign-off timing | pass | not run | |
 
 Figures come from the commit that adds the run record in `runs/`. The measured figures of r01 to r03 come
-from the RTL of commit 82a4324 and later commits that changed no RTL.
+from the RTL of commit 4eaf9ad, which later commits have not changed.
 
 ## Open items
 
