@@ -3,7 +3,7 @@ SIGNOFF_OUT := build/signoff
 JOBS ?= 8
 FLOW_MAKE := $(MAKE) -f flow/Makefile THREADS=$(JOBS)
 
-.PHONY: test lock function cases synth floorplan place stitch detail flow-ci early clean picture
+.PHONY: test lock function cases synth floorplan place stitch detail flow-ci early clean picture own-checks scan-shift xprop vt-share
 
 # CI
 # Function first, then the flow through global placement with its checks, then the
@@ -39,3 +39,23 @@ PICTURE_DB ?= build/flow/detail.odb
 picture:
 	DB=$(PICTURE_DB) DEF=build/flow/picture.def openroad -exit -no_init scripts/layout_picture.tcl
 	python3 scripts/layout_picture.py build/flow/picture.def build/flow/layout.png 1600
+
+# THE PROJECT'S OWN CHECKS
+# Each runs on the newest placed database and is shown failing once on its bad input.
+OWN_DB ?= build/flow/detail.odb
+own-checks: scan-shift xprop vt-share
+
+scan-shift:
+	python3 scripts/scan_shift_sim.py $(OWN_DB) --work build/scan_shift
+	! python3 scripts/scan_shift_sim.py $(OWN_DB) --work build/scan_shift_bad --edit tests/cases/scan_shift_bad.tcl > build/scan_shift_bad.log 2>&1
+	grep -q 'FAIL expected' build/scan_shift_bad.log
+
+xprop:
+	python3 scripts/xprop_reset_sim.py $(OWN_DB) --work build/xprop
+	! python3 scripts/xprop_reset_sim.py $(OWN_DB) --work build/xprop_bad --sed tests/cases/xprop_reset_bad.sed > build/xprop_bad.log 2>&1
+	grep -q 'test_mode is x after TRST' build/xprop_bad.log
+
+vt-share:
+	VT_DB=$(OWN_DB) openroad -exit -no_init scripts/vt_share.tcl
+	! VT_DB=$(OWN_DB) VT_EDIT=tests/cases/vt_share_bad.tcl openroad -exit -no_init scripts/vt_share.tcl > build/vt_share_bad.log 2>&1
+	grep -q '^FAIL' build/vt_share_bad.log

@@ -98,9 +98,18 @@ module skr_output #(
     end
     if (take && even_valid) begin
       pair_pixels <= {head_pixel, even_pixel};
+      pair_eof <= head_flags[2];
+    end
+  end
+
+  // Sideband flags are reset, so tuser and tlast are known from reset on.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_user <= 1'b0;
+      pair_last <= 1'b0;
+    end else if (take && even_valid) begin
       pair_user <= even_sof;
       pair_last <= head_flags[1];
-      pair_eof <= head_flags[2];
     end
   end
 
@@ -121,9 +130,17 @@ module skr_output #(
   always_ff @(posedge clk) begin
     if (m_axis_tready) begin
       m_axis_tdata <= pair_pixels;
+      eof_q <= pair_eof;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_tuser <= 1'b0;
+      m_axis_tlast <= 1'b0;
+    end else if (m_axis_tready) begin
       m_axis_tuser <= pair_user;
       m_axis_tlast <= pair_last;
-      eof_q <= pair_eof;
     end
   end
 

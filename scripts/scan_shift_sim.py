@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
-"""Shift a pattern through every scan chain of a stitched netlist and measure each chain's length."""
-
 import argparse
 import gzip
 import hashlib
 import os
+import random
 import re
 import shutil
 import subprocess
@@ -152,6 +151,8 @@ def write_cell_models(types, path):
 def write_netlist(design, edit, work):
     """A flat netlist from a database (after an optional edit), or the netlist as given."""
     design = Path(design).resolve()
+    if not design.is_file():
+        raise SystemExit(f"no design {design}")
     if design.suffix != ".odb":
         return design
     netlist = work / "netlist.v"
@@ -192,17 +193,12 @@ def lockup_count(cells):
 
 
 # PATTERNS
-# Each chain gets its own 16-bit LFSR sequence, seeded by the chain number,
-# so a chain that shows another chain's data, or its own at the wrong delay,
-# cannot match by chance.
+# Each chain gets its own pseudo-random sequence, seeded by the chain number.
+# Phases of one LFSR would not do, because two chains whose phases lie a few
+# hundred bits apart could then match each other at a wrong length.
 def pattern(chain, length):
-    state = 0xACE1 ^ (0x1F35 * (chain + 1)) & 0xFFFF or 1
-    bits = []
-    for _ in range(length):
-        bits.append(state & 1)
-        feedback = ((state >> 0) ^ (state >> 2) ^ (state >> 3) ^ (state >> 5)) & 1
-        state = (state >> 1) | (feedback << 15)
-    return bits
+    generator = random.Random(0x5C4A0000 + chain)
+    return [generator.getrandbits(1) for _ in range(length)]
 
 
 def measure(sent, seen, low, high):
@@ -359,8 +355,8 @@ def build_verilator(sources, work, jobs):
         print("verilator: sources unchanged, reusing the build")
         return binary
     shutil.rmtree(work / "obj", ignore_errors=True)
-    # The optimizer spends minutes on a flat netlist of this size for little
-    # gain in a few thousand cycles, so the C++ is built at -O1.
+    # -O1 keeps the C++ build of the flat netlist short, and the shift itself
+    # still runs in about a second.
     command = ["verilator", "--binary", "--timing", "--top-module", "scan_shift_tb",
                "-Mdir", str(work / "obj"), "-j", str(jobs), "--build-jobs", str(jobs), "--threads", "1",
                "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
@@ -382,12 +378,12 @@ def build_icarus(sources, work):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain and measure each length.")
     parser.add_argument("design", help="stitched database (.odb) or a netlist written from one (.v)")
     parser.add_argument("--chains", help="chain list (default: scan_chains.tsv beside the design)")
     parser.add_argument("--edit", help="Tcl applied to the database before the netlist is written")
     parser.add_argument("--work", default=str(ROOT / "build/scan_shift"), help="folder for generated files")
-    parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
+    parser.add_argument("--simulator", choices=["icarus", "verilator"], default="icarus")
     parser.add_argument("--jobs", type=int, default=4, help="Verilator compile jobs (default 4)")
     args = parser.parse_args()
 
@@ -396,10 +392,10 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     chain_file = Path(args.chains) if args.chains else Path(args.design).resolve().parent / "scan_chains.tsv"
     if not chain_file.exists():
-        raise SystemExit(f"SCAN SHIFT FAIL: no chain list {chain_file}")
+        raise SystemExit(f"no chain list {chain_file}")
     chains = read_chains(chain_file)
     if sorted(chains) != list(range(CHAINS)):
-        raise SystemExit(f"SCAN SHIFT FAIL: chain list holds chains {sorted(chains)}, not 0..{CHAINS - 1}")
+        raise SystemExit(f"chain list holds chains {sorted(chains)}, not 0..{CHAINS - 1}")
 
     netlist = write_netlist(args.design, args.edit, work)
     text = netlist.read_text()
@@ -436,11 +432,10 @@ def main():
     print(f"simulation: {time.time() - simulated:.0f} s")
     print("".join(line for line in open(work / "sim.log") if line.startswith(("test_mode", "FAIL"))), end="")
     if not strobes.exists():
-        raise SystemExit("SCAN SHIFT FAIL: the simulation wrote no strobes")
-    # An unknown or floating bit reads as None and matches nothing
+        raise SystemExit("the simulation wrote no strobes")
     words = strobes.read_text().split()
     if len(words) != cycles:
-        raise SystemExit(f"SCAN SHIFT FAIL: {len(words)} strobes for {cycles} cycles")
+        raise SystemExit(f"{len(words)} strobes for {cycles} cycles")
 
     # RESULTS
     failures = 0
@@ -448,6 +443,7 @@ def main():
     for chain in range(CHAINS):
         cells = chains[chain]
         expected = len(cells)
+        # An unknown or floating bit reads as None and matches nothing
         seen = [{"0": 0, "1": 1}.get(word[CHAINS - 1 - chain]) for word in words]
         matches = measure(sent[chain], seen, 1, cycles - WINDOW // 2)
         expected_latches = lockup_count(cells)
@@ -467,5 +463,13 @@ def main():
     return 1 if failures else 0
 
 
+# A run that stops early is a failure, never a skip
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except SystemExit as stop:
+        if stop.code in (None, 0, 1):
+            raise
+        print(stop.code)
+        print("SCAN SHIFT FAIL")
+        sys.exit(1)

@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state reset simulation of a netlist: every control output must be known after the resets."""
-
 import argparse
-import shutil
 import subprocess
 import sys
 import time
@@ -10,8 +7,6 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from scan_shift_sim import ROOT, cell_types, run, write_cell_models, write_netlist  # noqa: E402
-
-CONTROLS = ["s_axis_tready", "m_axis_tvalid", "m_axis_tuser", "m_axis_tlast", "reg_ack", "jtag_tdo", "scan_out"]
 
 TESTBENCH = """`timescale 1ns/1ps
 module xprop_reset_tb;
@@ -230,7 +225,7 @@ endmodule
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Four-state reset simulation: control outputs must be known after reset.")
     parser.add_argument("design", help="netlist (.v) or database (.odb)")
     parser.add_argument("--sed", help="sed script applied to the netlist before simulation")
     parser.add_argument("--work", default=str(ROOT / "build/xprop_reset"), help="folder for generated files")
@@ -245,9 +240,9 @@ def main():
         with open(edited, "w") as handle:
             result = subprocess.run(["sed", "-E", "-f", str(Path(args.sed).resolve()), str(netlist)], stdout=handle)
         if result.returncode != 0:
-            raise SystemExit("XPROP FAIL: the sed edit did not apply")
+            raise SystemExit("the sed edit did not apply")
         if edited.read_bytes() == netlist.read_bytes():
-            raise SystemExit("XPROP FAIL: the sed edit changed nothing")
+            raise SystemExit("the sed edit changed nothing")
         netlist = edited
 
     models = work / "cells.v"
@@ -276,5 +271,13 @@ def main():
     return 0 if finished else 1
 
 
+# A run that stops early is a failure, never a skip
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except SystemExit as stop:
+        if stop.code in (None, 0, 1):
+            raise
+        print(stop.code)
+        print("XPROP FAIL")
+        sys.exit(1)
