@@ -234,6 +234,12 @@ proc output_net {inst pin} {
 # sits wherever the chain passes to another clock domain.
 set lockups 0
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+
+# Each scan output is gated by test mode, so it is low in mission mode instead of
+# showing the last flop of its chain, which has no reset.
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set test_mode [$block findNet test_mode]
+if {$test_mode eq "NULL"} { error "stitch: no net test_mode to gate the scan outputs" }
 set report [open $build/scan_chains.tsv w]
 puts $report "chain\tposition\tinstance\tdomain\tx_um\ty_um"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -271,7 +277,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set old [$scan_out getNet]
   $scan_out disconnect
   remove_dead_driver $old
-  $scan_out connect [output_net [lindex $previous 0] QN]
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect [output_net [lindex $previous 0] QN]
+  [$gate findITerm B] connect $test_mode
+  set net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $net
+  $scan_out connect $net
+  lassign [port_place $chain out] gate_x gate_y
+  $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round(($gate_y + 2.0) * $dbu)}]
+  $gate setPlacementStatus PLACED
 }
 close $report
 

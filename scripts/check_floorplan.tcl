@@ -241,6 +241,10 @@ proc follow {net} {
       set passed $latches
       if {[string match DLL* $master] && $pin eq "D"} { set next [[$inst findITerm Q] getNet]; lappend passed $inst }
       if {[regexp {^(BUF|HB)} $master] && $pin eq "A"} { set next [[$inst findITerm Y] getNet] }
+      if {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"} {
+        if {[[[$inst findITerm B] getNet] getName] ne "test_mode"} { fail "[$inst getName] is not gated by test_mode" }
+        set next [[$inst findITerm Y] getNet]
+      }
       if {$next ne "NULL"} { lappend queue [list $next $passed] }
     }
   }
