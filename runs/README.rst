@@ -11,6 +11,7 @@ run    what                                 stage reached       WNS (ps)  TNS (n
 r01    first synthesis of the full RTL      synthesis           n/a       n/a         n/a       n/a       n/a   34,976 um2 cells
 r02    first placement on the floorplan     detailed placement  -539.6    -3,688      +4.3 ps   n/a       n/a   50% of core
 r03    function sign-off on the RTL         bench, mutants      n/a       n/a         n/a       n/a       n/a   n/a
+r04    output flag reset, gated scan_out    detailed placement  -520.1    -3,560      +4.2 ps   n/a       n/a   50% of core
 =====  ===================================  ==================  ========  ==========  ========  ========  ====  ===============
 
 No run has reached global routing, so overflow and DRC have no figure yet.

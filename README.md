@@ -7,9 +7,9 @@ gradient covariance. The block is one flat level in ASAP7 with its core clock at
 256x32 SRAMs (six line buffers and one kernel-profile table in each of four lanes), a register port on its own
 clock and an IEEE 1149.1 test port with memory BIST and scan.
 
-![Detailed placement of run r02](doc/layout.png)
+![Detailed placement of run r04](doc/layout.png)
 
-The picture is the detailed placement of run r02: the line buffers sit in mirrored pairs at the west end, the
+The picture is the detailed placement of run r04: the line buffers sit in mirrored pairs at the west end, the
 four lane tables against the north edge, one per lane slice.
 
 The design is **not signed off**. The RTL is complete and passes its testbench, and the flow reaches
@@ -25,17 +25,20 @@ database, GDS or sign-off run yet.
 | testbench runs | all pass | 11 of 11 | bench, r03 |
 | coverage (lines, branches) | 90% each | 98.9%, 97.3% | r03 |
 | mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | r03 |
-| placed instances (plan) | about 49,000 | 253,499 cells synthesized | r01 |
+| placed instances (plan) | about 49,000 | 254,312 cells synthesized | r04 |
 | synthesized cells, buffers and ties aside (1.5 x the locked 98,000) | at most 147,000 | 233,780 | r01 |
-| placed setup WNS at SS | about -47 ps or better | -539.6 ps (TNS -3,688 ns) | r02 |
-| placed hold WNS at SS | 0 or better | +4.3 ps | r02 |
-| outline | 4:1 strip, 54% utilization | 551.4 x 139.9 um die, 50% after repair | r02 |
-| scan chains | 20, within 8 flops, hops at most 40 um | 20 of 1,226 to 1,233, longest hop 38.7 um | r02 |
-| SLVT share | at most 35% | about 19% in the lanes (synthesis) | r01 |
+| placed setup WNS at SS | about -47 ps or better | -520.1 ps (TNS -3,560 ns) | r04 |
+| placed hold WNS at SS | 0 or better | +4.2 ps | r04 |
+| outline | 4:1 strip, 54% utilization | 551.4 x 139.9 um die, 50% after repair | r04 |
+| scan chains | 20, within 8 flops, hops at most 40 um | 20 of 1,227 to 1,232, longest hop 35.7 um | r04 |
+| scan shift through every chain | all pass | 20 of 20 on the placed netlist | r04 |
+| no control output unknown after reset (four-state) | pass | pass on the placed netlist | r04 |
+| SLVT share | at most 35% | 21.2% of standard cells | r04 |
 | routing, DRC, LVS, IR drop, sign-off timing | pass | not run | |
 
-Figures come from the commit that adds the run record in `runs/`. The measured figures of r01 to r03 come
-from the RTL of commit 4eaf9ad, which later commits have not changed.
+Figures come from the commit that adds the run record in `runs/`. r01 to r03 ran on the RTL of commit 4eaf9ad.
+r04 ran on commit 242c2df, whose only RTL change resets the output stream's tuser and tlast flags, with
+the stitch change of commit 25baa84.
 
 ## Open items
 
@@ -43,7 +46,7 @@ from the RTL of commit 4eaf9ad, which later commits have not changed.
   covariance unit to 16,900 against 4,000. The float solver (four 16x16 multipliers, three multiply-subtract
   units and a reciprocal to meet the 48-cycle solve with two contexts), the parallel moment accumulator and
   a steering unit in every lane make up most of it. `LANES` is 4, the smaller of the two allowed values.
-- **Timing.** Placed WNS is -540 ps at SS. The worst paths are inside the lanes (moment and right-hand-side
+- **Timing.** Placed WNS is -520 ps at SS. The worst paths are inside the lanes (moment and right-hand-side
   capture into the solver, the solver's store, the refine unit's steering stage) and the `scan_en` net,
   which repair buffered as a chain.
 - **Flow.** No clock tree, routing, GDS or hand-off views yet. Global placement is not timing driven,
