@@ -111,6 +111,12 @@ reciprocal r(k) runs. With a four-stage reciprocal one solve takes 1 + 5 x 6 + 4
 The two contexts fill each other's waiting cycles, because the reciprocal recurrence cannot be
 pipelined away.
 
+The solver as built has a fixed latency of 44 cycles. A separate two-stage multiply and two-stage add
+made the chain longer than 48 cycles, so each update is one three-stage multiply-subtract unit, and the
+reciprocal takes two stages. Its schedule is a static table of the 64-cycle slot, written by
+``scripts/solver_schedule.py``, with one multiplier, three multiply-subtract units, one reciprocal and two
+converters shared by both contexts.
+
 The table is read in cycles 0 to 15 and 40 to 55 only, so one SRAM port serves both passes. A job is
 accepted in every slot. Its result leaves 2 x 64 + 48 = 176 cycles after its first tap, within the
 192 cycles that three slots give. ``skr_steer`` has a latency of at most 22 cycles and accepts a start
