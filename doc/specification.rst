@@ -363,8 +363,10 @@ the block. Lane regions are guides, not fences, so that repair and clock buffers
 edges.
 
 * Pins. ``s_axis_`` on the west edge and ``m_axis_`` on the east edge. The ``reg_``, ``jtag_`` and
-  ``scan_`` ports, ``ctrl_clk``, ``ctrl_rst_n`` and ``core_rst_n`` in the west third of the south edge,
-  near their synchronizers. ``core_clk`` at the middle of the south edge.
+  ``scan_`` ports, ``ctrl_clk`` and ``ctrl_rst_n`` in the west third of the south edge, near their
+  synchronizers. ``core_clk`` at the middle of the south edge, with ``core_rst_n`` beside it, because the
+  core reset gates ``s_axis_tready`` at the west edge and ``m_axis_tvalid`` at the east edge in the same
+  cycle. The output assembler is placed at the east edge, next to its ports.
 * Macros. Against the north edge, on the manufacturing grid, with halos for the power straps and
   keep-outs over the pin channels. Macros block M1 to M4, so buses cross them on M5 to M7.
 * Clock. A trunk of our own along the centre line of the strip from the middle of the south edge, with

@@ -36,7 +36,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth floorplan scan place stitch detail ci check check-bad early clean FORCE
+.PHONY: all synth floorplan scan place stitch detail cts groute droute final gds handoff ci check check-bad early clean FORCE
 all: detail
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -45,6 +45,11 @@ scan: $(BUILD_DIR)/scan.odb
 place: $(BUILD_DIR)/place.odb
 stitch: $(BUILD_DIR)/stitch.odb
 detail: $(BUILD_DIR)/detail.odb
+cts: $(BUILD_DIR)/cts.odb
+groute: $(BUILD_DIR)/groute.odb
+droute: $(BUILD_DIR)/droute.odb
+final: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
 
 # SYNTHESIS
 $(BUILD_DIR)/synth.stamp: $(RTL_FILES) $(FLOW)/synth.tcl FORCE
@@ -90,6 +95,52 @@ $(BUILD_DIR)/detail.stamp: $(BUILD_DIR)/stitch.odb $(FLOW)/detail.tcl $(SETUP) $
 $(BUILD_DIR)/detail.odb: $(BUILD_DIR)/detail.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/detail.log $(FLOW)/detail.tcl
 
+# CLOCK TREE, HOLD REPAIR
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/detail.odb $(FLOW)/cts.tcl $(FLOW)/trunk.tcl $(SETUP) $(FLOW_SDC) FORCE
+	$(call stamp,)
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
+	$(OPENROAD) -log $(BUILD_DIR)/cts.log $(FLOW)/cts.tcl
+
+# GLOBAL ROUTE AND REPAIR
+$(BUILD_DIR)/groute.stamp: $(BUILD_DIR)/cts.odb $(FLOW)/groute.tcl $(SETUP) $(FLOW_SDC) FORCE
+	$(call stamp,)
+
+$(BUILD_DIR)/groute.odb: $(BUILD_DIR)/groute.stamp
+	$(OPENROAD) -log $(BUILD_DIR)/groute.log $(FLOW)/groute.tcl
+
+# DETAILED ROUTE
+$(BUILD_DIR)/droute.stamp: $(BUILD_DIR)/groute.odb $(FLOW)/droute.tcl $(SETUP) FORCE
+	$(call stamp,)
+
+$(BUILD_DIR)/droute.odb: $(BUILD_DIR)/droute.stamp
+	$(OPENROAD) -log $(BUILD_DIR)/droute.log $(FLOW)/droute.tcl
+
+# FILL AND FINAL DATABASE
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/droute.odb $(FLOW)/final.tcl $(SETUP) $(FLOW_SDC) FORCE
+	$(call stamp,)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.stamp
+	$(OPENROAD) -log $(BUILD_DIR)/final.log $(FLOW)/final.tcl
+
+# GDS
+# KLayout streams the DEF and merges the cell layouts. The fakeram has no
+# layout of its own, so it stays an empty cell.
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LEFS) --reference-dir $(BUILD_DIR)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD_DIR)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/gds.log; exit 1; }
+
 # CHECKS
 # ci stops at global placement with chains stitched, and holds that database
 # to the floorplan and scan targets.
@@ -119,3 +170,22 @@ check-bad: $(BUILD_DIR)/stitch.odb
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in an openroad session of its own, with
+# only that corner's libraries loaded. Before the final database exists, try
+# it with HANDOFF_DB=$(BUILD_DIR)/detail.odb HANDOFF_GDS= (no GDS copied).
+HANDOFF_DIR ?= $(ROOT)/build/handoff
+HANDOFF_DB ?= $(BUILD_DIR)/6_final.odb
+HANDOFF_GDS ?= $(BUILD_DIR)/6_final.gds
+HANDOFF := HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD)
+
+handoff: $(HANDOFF_DB) $(HANDOFF_GDS)
+	mkdir -p $(HANDOFF_DIR)/sdc
+	$(HANDOFF) -log $(HANDOFF_DIR)/layout.log $(FLOW)/handoff.tcl
+	HANDOFF_CORNER=ss $(HANDOFF) -log $(HANDOFF_DIR)/ss.log $(FLOW)/handoff.tcl
+	HANDOFF_CORNER=ff $(HANDOFF) -log $(HANDOFF_DIR)/ff.log $(FLOW)/handoff.tcl
+	SCAN_DB=$(HANDOFF_DB) SCAN_OUT=$(HANDOFF_DIR)/scan_chains.txt $(OPENROAD) -log $(HANDOFF_DIR)/scan_chains.log $(ROOT)/scripts/scan_chains.tcl
+	$(PYTHON) $(ROOT)/scripts/test_port.py $(RTL_DIR)/skr_tap.sv $(HANDOFF_DIR)/test_port.txt --lanes $(LANES) --json $(HANDOFF_DIR)/test_port.json
+	cp $(addprefix $(ROOT)/constraints/,func.sdc shift.sdc capture.sdc bist.sdc) $(HANDOFF_DIR)/sdc/
+	$(if $(HANDOFF_GDS),cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(TOP).gds)

@@ -207,18 +207,21 @@ foreach channel_span $pin_channels {
 
 # PINS
 # Pixel input enters from the west and output leaves to the east, below the
-# SRAMs. Register, test and scan ports and the slow clocks use the west third
-# of the south edge. core_clk enters at the middle of the south edge so that
-# the trunk runs symmetric along the strip.
+# SRAMs. Register, test and scan ports, ctrl_clk and ctrl_rst_n use the west
+# third of the south edge. core_clk enters at the middle of the south edge so
+# that the trunk runs symmetric along the strip. core_rst_n enters beside it,
+# because it gates s_axis_tready at the west edge and m_axis_tvalid at the
+# east edge within one cycle.
 set die_width [expr {$core_right + $margin_x}]
 set side_top [expr {$macro_y - 2.0}]
 set third [expr {$die_width / 3.0}]
 set clock_x [expr {[snap [expr {$die_width / 2.0}] 0.048] + 0.012}]
-place_pin -pin_name core_clk -layer M5 -location [list $clock_x 0.0] -pin_size {0.024 0.096}
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x 0.048] -pin_size {0.024 0.096}
+place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$clock_x + 0.576}] 0.048] -pin_size {0.024 0.096}
 
 set_io_pin_constraint -pin_names [get_ports s_axis_*] -region left:2-$side_top
 set_io_pin_constraint -pin_names [get_ports m_axis_*] -region right:2-$side_top
-set_io_pin_constraint -pin_names [get_ports {reg_* jtag_* scan_* ctrl_clk ctrl_rst_n core_rst_n}] \
+set_io_pin_constraint -pin_names [get_ports {reg_* jtag_* scan_* ctrl_clk ctrl_rst_n}] \
   -region bottom:2-$third
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192 -corner_avoidance 2
 
@@ -236,6 +239,19 @@ foreach lane $lanes slice $lane_slices {
   foreach inst [unit_cells $lane] {
     if {![[$inst getMaster] isBlock]} { $group addInst $inst }
   }
+}
+
+# OUTPUT ASSEMBLER
+# The output registers drive m_axis_ with 425 ps left outside, and
+# m_axis_tready reaches their load enable directly, so the assembler is
+# seeded at the east edge below the last table.
+set output_left [expr {$core_right - 12.0}]
+set region [odb::dbRegion_create $block output]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [um $output_left] [um $core_bottom] [um $core_right] [um [expr {$macro_y - $halo}]]
+set group [odb::dbGroup_create $region output]
+foreach unit $output_units {
+  foreach inst [unit_cells $unit] { $group addInst $inst }
 }
 
 # RECORD

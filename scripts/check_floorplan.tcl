@@ -154,8 +154,8 @@ foreach bterm [$block getBTerms] {
     if {$side ne "west"} { fail "$name is on the $side edge, not west" }
   } elseif {[string match m_axis_* $name]} {
     if {$side ne "east"} { fail "$name is on the $side edge, not east" }
-  } elseif {$name eq "core_clk"} {
-    if {$side ne "south" || abs($x - $die_width / 2.0) > 0.05 * $die_width} { fail "core_clk at $x um on the $side edge, not the middle of the south edge" }
+  } elseif {$name in {core_clk core_rst_n}} {
+    if {$side ne "south" || abs($x - $die_width / 2.0) > 0.05 * $die_width} { fail "$name at $x um on the $side edge, not the middle of the south edge" }
   } elseif {$side ne "south" || $x > $third} {
     fail "$name at $x um on the $side edge, not in the west third of the south edge"
   }

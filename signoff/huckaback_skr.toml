@@ -1,4 +1,4 @@
-include = "signoff/huckaback_skr.limits.toml"
+include = ["signoff/huckaback_skr.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 

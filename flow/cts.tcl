@@ -1,0 +1,198 @@
+source $::env(FLOW)/setup.tcl
+source $::env(FLOW)/trunk.tcl
+read_stage $build/detail.odb
+set_cell_use
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set slices [trunk_slices $block]
+
+# SRAM CLOCK PINS
+# The tree builder gives macros a tree of their own, which clocks them well
+# ahead of the flops. They leave the net now and join the register tree below.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend sram_pins $pin
+  $pin disconnect
+}
+
+# TRUNK
+# core_clk enters at the middle of the south edge. The trunk runs along the
+# centre line, below the SRAM row, with one repeater a slice.
+set clock_port [$block findBTerm core_clk]
+set port_box [$clock_port getBBox]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set root_y [expr {[$core yMin] / double($dbu) + 1.0}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set trunk_cell BUFx12f_ASAP7_75t_L
+set repeaters [build_trunk [$clock_port getNet] core_clk [list $root_x $root_y] $centre_y $slices $trunk_cell CLOCK]
+
+# BRANCHES
+# Each slice has one branch for its free registers and one for its clock
+# gates. The gated branch carries the gate's delay, so the two are balanced
+# against each other below, like the slices.
+set branch_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set branches {}
+set clock_nets {}
+dict for {slice trunk} $repeaters {
+  set driver [lindex [lmap iterm [$trunk getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+  set location [[$driver getInst] getLocation]
+  set x [expr {[lindex $location 0] / double($dbu)}]
+  set free {}
+  set gates {}
+  foreach iterm [$trunk getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match core_clk_* [$inst getName]]} continue
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $iterm } else { lappend free $iterm }
+  }
+  foreach kind {free gated} members [list $free $gates] offset {-1.5 1.5} {
+    if {![llength $members]} continue
+    set buffer [trunk_inst $branch_master core_clk_${slice}_$kind $x [expr {$centre_y + $offset}]]
+    [$buffer findITerm A] connect $trunk
+    set net [trunk_net core_clk_${slice}_$kind CLOCK]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    dict set branches core_clk_${slice}_$kind $trunk
+    lappend clock_nets [$net getName]
+    puts [format "branch %-24s %5d sinks" core_clk_${slice}_$kind [llength $members]]
+  }
+}
+
+# Nets behind the clock gates and the two slow clocks get trees of their own
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend clock_nets [[[$inst findITerm GCLK] getNet] getName] }
+}
+lappend clock_nets ctrl_clk jtag_tck
+
+# TREE BELOW THE BRANCHES
+# The tree builder works only on the listed nets and leaves the trunk as built.
+clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# BRANCH BALANCE
+# The mean register arrival of each branch is measured at SS, and the early
+# branches get delay buffers in front of their branch buffer until all lie
+# within a few picoseconds of the latest.
+proc branch_of {net} {
+  global branch_cache
+  set path {}
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set name [$net getName]
+    if {[info exists branch_cache($name)]} { set found $branch_cache($name); break }
+    lappend path $name
+    if {[string match core_clk_*_free $name] || [string match core_clk_*_gated $name]} { set found $name; break }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { set found ""; break }
+    set next ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set next [$iterm getNet] }
+    }
+    if {$next eq "" || $next eq "NULL"} { set found ""; break }
+    set net $next
+  }
+  if {![info exists found]} { set found "" }
+  foreach name $path { set branch_cache($name) $found }
+  return $found
+}
+
+proc branch_means {} {
+  global branch_cache
+  array unset branch_cache
+  set sums {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    if {![dict exists $corners ss]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set branch [branch_of $net]
+    if {$branch eq ""} continue
+    dict lappend sums $branch [dict get $corners ss]
+  }
+  return [dict map {branch values} $sums { expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]} }]
+}
+
+# One pad buffer adds about 19 ps at SS, so each round adds as many as the
+# deficit holds and the next round measures again.
+set pad_cell BUFx2_ASAP7_75t_L
+set pad_delay 19.0
+for {set round 0} {$round < 6} {incr round} {
+  set means [branch_means]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set padded 0
+  dict for {branch mean} $means {
+    puts [format "round %d %-24s %6.1f ps" $round $branch $mean]
+    set count [expr {int(($latest - $mean) / $pad_delay + 0.3)}]
+    set buffer [$block findInst ${branch}_buffer]
+    set location [$buffer getLocation]
+    set xy [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+    for {set pad 0} {$pad < $count} {incr pad} {
+      insert_buffer -buffer_cell $pad_cell -net [[[$buffer findITerm A] getNet] getName] \
+        -load_pins [list ${branch}_buffer/A] -buffer_name ${branch}_delay -location $xy
+      incr padded
+    }
+  }
+  if {!$padded} break
+  estimate_parasitics -placement
+}
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM clock pin joins the nearest leaf net of its slice's free branch.
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set flops 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} { incr flops }
+  }
+  if {!$flops || $driver eq ""} continue
+  if {![string match *_free [branch_of $net]]} continue
+  lassign [[$driver getInst] getLocation] x y
+  lappend leaves [list $net $x $y]
+}
+foreach pin $sram_pins {
+  set box [$pin getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+  }
+  $pin connect [lindex $best 0]
+  puts [format "sram %-40s on %s, %.1f um away" [[$pin getInst] getName] [[lindex $best 0] getName] [expr {[lindex $best 1] / double($dbu)}]]
+}
+
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_timing_summary tree
+
+# TIMING AFTER THE TREE
+# The port budgets follow the tree, so the constraints are read again with
+# the tree in place. Setup gets bounded passes as before the tree. Hold is
+# repaired at both corners with the shift paths in, since scan_en is free.
+set ::clock_tree_built 1
+read_sdc $::env(ROOT)/constraints/flow.sdc
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 50
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_timing_summary cts
+report_design_area
+
+write_db $build/cts.odb
