@@ -36,7 +36,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth floorplan scan place stitch detail cts groute droute final gds handoff ci check check-bad early clean FORCE
+.PHONY: all synth floorplan scan place stitch detail cts groute droute eco final gds handoff ci check check-bad early clean FORCE
 all: detail
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -48,6 +48,7 @@ detail: $(BUILD_DIR)/detail.odb
 cts: $(BUILD_DIR)/cts.odb
 groute: $(BUILD_DIR)/groute.odb
 droute: $(BUILD_DIR)/droute.odb
+eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -116,8 +117,18 @@ $(BUILD_DIR)/droute.stamp: $(BUILD_DIR)/groute.odb $(FLOW)/droute.tcl $(SETUP) F
 $(BUILD_DIR)/droute.odb: $(BUILD_DIR)/droute.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/droute.log $(FLOW)/droute.tcl
 
+# ECO ON THE ROUTED DATABASE
+# The routed wires are extracted in a session of their own, then the last
+# hold and setup misses are repaired and their nets routed again.
+$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/droute.odb $(FLOW)/extract.tcl $(FLOW)/eco.tcl $(SETUP) $(FLOW_SDC) FORCE
+	$(call stamp,)
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
+	$(OPENROAD) -log $(BUILD_DIR)/extract.log $(FLOW)/extract.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/eco.log $(FLOW)/eco.tcl
+
 # FILL AND FINAL DATABASE
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/droute.odb $(FLOW)/final.tcl $(SETUP) $(FLOW_SDC) FORCE
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.odb $(FLOW)/final.tcl $(SETUP) $(FLOW_SDC) FORCE
 	$(call stamp,)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.stamp

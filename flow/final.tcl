@@ -1,6 +1,5 @@
 source $::env(FLOW)/setup.tcl
-set ::clock_tree_built 1
-read_stage $build/droute.odb
+read_db $build/eco.odb
 
 # FILL
 # Filler closes the rows. Decap is left out: its cells were not placed before
@@ -9,13 +8,11 @@ filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 global_connect
 check_placement -verbose
 
-# CHECKS AND FIGURES
+# ANTENNAS
+# The technology LEF has no antenna rules, so this finds nothing to judge.
 check_antennas
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-report_timing_summary final
-report_design_area
 
+report_design_area
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v

@@ -23,8 +23,4 @@ global_route -end_incremental -congestion_report_file $build/groute_congestion_r
 estimate_parasitics -global_routing
 report_timing_summary "global route after repair"
 
-# ANTENNAS
-# The technology LEF carries no antenna rules, so this reports what it can.
-check_antennas
-
 write_db $build/groute.odb

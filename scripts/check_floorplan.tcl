@@ -218,6 +218,17 @@ proc center {inst} {
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# The name of the net that drives NET through any buffers that repair added.
+proc buffered_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} { return [$net getName] }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
 # The next scan cell after a net, and the lockup latches passed on the way.
 # The search runs through buffers, since repair may have buffered the link.
 proc follow {net} {
@@ -242,7 +253,7 @@ proc follow {net} {
       if {[string match DLL* $master] && $pin eq "D"} { set next [[$inst findITerm Q] getNet]; lappend passed $inst }
       if {[regexp {^(BUF|HB)} $master] && $pin eq "A"} { set next [[$inst findITerm Y] getNet] }
       if {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"} {
-        if {[[[$inst findITerm B] getNet] getName] ne "test_mode"} { fail "[$inst getName] is not gated by test_mode" }
+        if {[buffered_source [[$inst findITerm B] getNet]] ne "test_mode"} { fail "[$inst getName] is not gated by test_mode" }
         set next [[$inst findITerm Y] getNet]
       }
       if {$next ne "NULL"} { lappend queue [list $next $passed] }

@@ -1,0 +1,59 @@
+source $::env(FLOW)/setup.tcl
+set ::clock_tree_built 1
+read_stage $build/droute.odb
+set_cell_use
+set block [ord::get_db_block]
+
+# ROUTED TIMING
+# ASAP7 has one set of extraction rules, so both corners read one SPEF.
+read_spef -corner ss $build/droute.spef
+read_spef -corner ff $build/droute.spef
+report_timing_summary routed
+
+# REPAIR
+# The last hold misses and the worst setup paths are repaired on the routed
+# database. Every cell that repair leaves alone is locked, so legalization
+# moves only new and resized cells.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 10
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# REROUTE
+# The nets of every new, resized or moved cell lose their wires and are
+# routed again. The rest keep theirs.
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set changed [$net getName] $net
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $changed] nets rerouted"
+global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 \
+  -output_drc $build/eco_drc.rpt -verbose 1
+
+write_db $build/eco.odb
