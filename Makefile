@@ -41,9 +41,9 @@ picture:
 	python3 scripts/layout_picture.py build/flow/picture.def build/flow/layout.png 1600
 
 # THE PROJECT'S OWN CHECKS
-# Each runs on the newest placed database and is shown failing once on its bad input.
+# Each runs on the newest database and is shown failing once on its bad input.
 OWN_DB ?= build/flow/detail.odb
-own-checks: scan-shift xprop vt-share
+own-checks: scan-shift xprop vt-share utilization clock-report bist-gatesim chains
 
 scan-shift:
 	python3 scripts/scan_shift_sim.py $(OWN_DB) --work build/scan_shift
@@ -59,6 +59,36 @@ vt-share:
 	VT_DB=$(OWN_DB) openroad -exit -no_init scripts/vt_share.tcl
 	! VT_DB=$(OWN_DB) VT_EDIT=tests/cases/vt_share_bad.tcl openroad -exit -no_init scripts/vt_share.tcl > build/vt_share_bad.log 2>&1
 	grep -q '^FAIL' build/vt_share_bad.log
+
+# Utilization, clock arrival at the port registers, memory BIST through the
+# test port on the gate netlist, and the floorplan and chains again. Each bad
+# input runs first, so every check is seen to fail even while the design still
+# misses a target.
+OWN_FLOW_ENV := ROOT=$(CURDIR) FLOW=$(CURDIR)/flow FLOW_HOME=/opt/orfs/flow \
+  PLATFORM_DIR=/opt/orfs/flow/platforms/asap7 TOP=huckaback_skr THREADS=2 BUILD_DIR=$(CURDIR)/build/own
+
+.PHONY: utilization clock-report bist-gatesim chains
+
+utilization:
+	@mkdir -p build/own
+	! UTIL_DB=$(OWN_DB) UTIL_EDIT=tests/cases/utilization_bad.tcl openroad -exit -no_init -threads 1 scripts/utilization.tcl > build/own/utilization_bad.log 2>&1
+	grep -q '^FAIL region west and front end' build/own/utilization_bad.log
+	UTIL_DB=$(OWN_DB) openroad -exit -no_init -threads 1 scripts/utilization.tcl
+
+clock-report:
+	@mkdir -p build/own
+	! $(OWN_FLOW_ENV) CLOCK_DB=$(OWN_DB) CLOCK_EDIT=tests/cases/clock_report_bad.tcl openroad -exit -no_init -threads 2 scripts/clock_report.tcl > build/own/clock_report_bad.log 2>&1
+	grep -q '^FAIL port register u_output/m_axis_tdata\[0\]_reg ' build/own/clock_report_bad.log
+	$(OWN_FLOW_ENV) CLOCK_DB=$(OWN_DB) openroad -exit -no_init -threads 2 scripts/clock_report.tcl
+
+bist-gatesim:
+	@mkdir -p build/own
+	! python3 scripts/bist_gatesim.py $(OWN_DB) --work build/own/bist_gatesim_bad --edit tests/cases/bist_gatesim_bad.tcl > build/own/bist_gatesim_bad.log 2>&1
+	grep -q '^FAIL run 1: ' build/own/bist_gatesim_bad.log
+	python3 scripts/bist_gatesim.py $(OWN_DB) --work build/own/bist_gatesim
+
+chains:
+	CHECK_DB=$(OWN_DB) openroad -exit -no_init scripts/check_floorplan.tcl
 
 # IR-DROP FEED POINTS
 # signoff/power_sources.toml is generated from the final database. The

@@ -377,6 +377,25 @@ edges.
   a 50 um pitch for each rail and each SRAM at 2 mW. The limit is 3% at 1.25 times the full-load
   workload, which is 2.4% at the workload's own power.
 
+Clock tree
+----------
+
+``core_clk`` enters at the middle of the south edge. A root buffer at the pin drives a riser to the
+centre line of the strip, and from there one repeater a slice runs west and one runs east, each at the
+centre of its slice. A repeater drives the next one outward and the two branch buffers of its own slice:
+one for the free registers and SRAMs, one for the clock gates. The tree builder works below the branch
+buffers only, and on the nets behind the clock gates, so the trunk stays as built. The trunk is laid on
+the centre line, below the SRAM row, and is estimated on M5.
+
+A gated branch is deeper than a free one by the gate and the tree behind it, and the far slices are
+deeper than the near ones by the trunk. So the mean register latency of each branch is measured at SS
+after the tree is built, and each early branch gets delay buffers in front of its branch buffer until
+every branch lies within a few picoseconds of the latest. SRAM clock pins leave the net while the tree
+is built, so that the tree builder does not give them a macro tree of their own, and then join the
+nearest leaf net of their slice's free branch. ``scan_en`` reaches every scan flop and clock gate. It
+gets the same trunk, and a grid of bin buffers in every slice in place of a tree. The constraints are
+read again once the tree is built, so that the port budgets count from the mean register latency.
+
 Timing budgets
 --------------
 
