@@ -1,8 +1,9 @@
 source $::env(FLOW)/setup.tcl
 read_db $build/groute.odb
 set_cell_use
+set_wire_parasitics
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 \
-  -output_drc $build/droute_drc.rpt -verbose 1
+# The router takes M2 to M7 from the routing layers set above.
+detailed_route -droute_end_iter 64 -output_drc $build/droute_drc.rpt -verbose 1
 write_db $build/droute.odb

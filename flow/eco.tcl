@@ -53,7 +53,7 @@ dict for {name net} $changed {
 }
 puts "eco: [dict size $changed] nets rerouted"
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 \
+detailed_route -droute_end_iter 64 \
   -output_drc $build/eco_drc.rpt -verbose 1
 
 write_db $build/eco.odb
