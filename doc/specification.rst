@@ -95,29 +95,40 @@ pixels in flight, and each slot carries one step of each of them.
 slot cycle                        activity
 ================================  ==========================================================
 0 to 15 of slot t                 first-pass taps of job J(t), one tap and one table read a cycle
-24 of slot t                      solver context 0 starts the first solve of J(t)
-8 of slot t+1                     first solve of J(t) done (at most 48 cycles)
-8 to 39 of slot t+1               refine of J(t): new G, new C
+27 of slot t                      solver context 0 samples the first-pass moments of J(t)
+8 of slot t+1                     first solve of J(t) done (45 cycles)
+8 to 40 of slot t+1               refine of J(t): new G, new C
 40 to 55 of slot t+1              second-pass taps of J(t)
-0 to 48 of slot t+2               solver context 1 runs the second solve of J(t), then the
+3 to 48 of slot t+2               solver context 1 runs the second solve of J(t), then the
                                   result goes to the result FIFO
 ================================  ==========================================================
 
-The solver starts context 1 at slot cycle 0 and context 0 at slot cycle 24 of every slot, with or
-without a job, and ignores the results of empty slots. Each solve must finish within 48 cycles of its
-start, and an assertion in the RTL checks the latency. The solver factorizes the 6x6 system column by
-column and forms the next pivot as a(k+1,k+1) - a(k+1,k)^2 r(k), with the square computed while the
-reciprocal r(k) runs. With a four-stage reciprocal one solve takes 1 + 5 x 6 + 4 + 3 x 2 = 41 cycles.
-The two contexts fill each other's waiting cycles, because the reciprocal recurrence cannot be
-pipelined away.
+A tap reaches the moments 12 cycles after its slot cycle. It passes seven weight stages (the tap
+register, two forming the quadratic form, one addressing the table, the table read, the interpolation
+product, and the sum with its clamp) and five moment stages, the last of which adds the degree-4 terms
+formed in the fourth. So the last first-pass tap (cycle 15) is in the moments at
+cycle 27 and the last second-pass tap (cycle 55) at cycle 3 of the next slot.
 
-The solver as built has a fixed latency of 44 cycles. A separate two-stage multiply and two-stage add
-made the chain longer than 48 cycles, so each update is one three-stage multiply-subtract unit, and the
-reciprocal takes two stages. Its schedule is a static table of the 64-cycle slot, written by
-``scripts/solver_schedule.py``, with one multiplier, three multiply-subtract units, one reciprocal and two
-converters shared by both contexts.
+The lane raises the solver's ``start`` at slot cycle 2 for context 1 and 26 for context 0 of every
+slot, with or without a job, and the solver samples the moments in the following cycle. It ignores the
+results of empty slots. Each solve must finish within 48 cycles of its sampling cycle, and an assertion
+in the RTL checks the latency. The solver factorizes the 6x6 system column by column and forms the next
+pivot as a(k+1,k+1) - a(k+1,k)^2 r(k), with the square computed while the reciprocal r(k) runs. With a
+four-stage reciprocal one solve takes 1 + 5 x 6 + 4 + 3 x 2 = 41 cycles. The two contexts fill each
+other's waiting cycles, because the reciprocal recurrence cannot be pipelined away.
 
-The table is read in cycles 0 to 15 and 40 to 55 only, so one SRAM port serves both passes. A job is
+The solver as built has a fixed latency of 45 cycles from its sampling cycle. A separate two-stage
+multiply and two-stage add made the chain longer than 48 cycles, so each update is one three-stage
+multiply-subtract unit, and the reciprocal takes two stages. Every unit result is registered, and the
+store is written from these result registers. Operands are fetched into operand registers one cycle
+before use, from the store or a result register, and a value formed in the cycle before its use is
+taken straight from its result register. The longest dependence chain is 43 cycles at these unit
+latencies, and one more stage in the multiply-subtract unit makes it 51, so the units cannot be
+deepened within the 48-cycle limit. The schedule is a static table of the 64-cycle slot, written by
+``scripts/solver_schedule.py``, with one multiplier, three multiply-subtract units, one reciprocal and
+two converters shared by both contexts.
+
+The table is read in cycles 4 to 19 and 44 to 59 only, so one SRAM port serves both passes. A job is
 accepted in every slot. Its result leaves 2 x 64 + 48 = 176 cycles after its first tap, within the
 192 cycles that three slots give. ``skr_steer`` has a latency of at most 22 cycles and accepts a start
 every 24 cycles.

@@ -120,8 +120,9 @@ proc branch_means {} {
   return [dict map {branch values} $sums { expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]} }]
 }
 
-# One pad buffer adds about 19 ps at SS, so each round adds as many as the
-# deficit holds and the next round measures again.
+# One pad buffer adds about 19 ps at SS, so each round adds as many whole
+# pads as the deficit holds and the next round measures again. A pad more
+# would overshoot and set the others chasing.
 set pad_cell BUFx2_ASAP7_75t_L
 set pad_delay 19.0
 for {set round 0} {$round < 6} {incr round} {
@@ -130,7 +131,7 @@ for {set round 0} {$round < 6} {incr round} {
   set padded 0
   dict for {branch mean} $means {
     puts [format "round %d %-24s %6.1f ps" $round $branch $mean]
-    set count [expr {int(($latest - $mean) / $pad_delay + 0.3)}]
+    set count [expr {int(($latest - $mean) / $pad_delay)}]
     set buffer [$block findInst ${branch}_buffer]
     set location [$buffer getLocation]
     set xy [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
@@ -145,7 +146,10 @@ for {set round 0} {$round < 6} {incr round} {
 }
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin joins the nearest leaf net of its slice's free branch.
+# Each SRAM gets a buffer of its own at its clock pin, driven from the net
+# one level above the nearest leaf of its slice's free branch. The buffer
+# stands in for a leaf buffer, so the SRAM is clocked with its flops, and
+# the long wire to the pin channel carries one buffer input, not the pin.
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -157,9 +161,12 @@ foreach net [$block getNets] {
   }
   if {!$flops || $driver eq ""} continue
   if {![string match *_free [branch_of $net]]} continue
+  set parent [[[$driver getInst] findITerm A] getNet]
+  if {$parent eq "NULL"} continue
   lassign [[$driver getInst] getLocation] x y
-  lappend leaves [list $net $x $y]
+  lappend leaves [list $parent $x $y]
 }
+set sram_buffer [$db findMaster BUFx8_ASAP7_75t_L]
 foreach pin $sram_pins {
   set box [$pin getBBox]
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -170,8 +177,18 @@ foreach pin $sram_pins {
     set distance [expr {abs($x - $px) + abs($y - $py)}]
     if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
   }
-  $pin connect [lindex $best 0]
-  puts [format "sram %-40s on %s, %.1f um away" [[$pin getInst] getName] [[lindex $best 0] getName] [expr {[lindex $best 1] / double($dbu)}]]
+  # The buffer stands in the pin channel, a few microns out from the pin
+  set macro [$pin getInst]
+  set macro_box [$macro getBBox]
+  set side [expr {$px - [$macro_box xMin] < [$macro_box xMax] - $px ? -1 : 1}]
+  set bx [expr {($side < 0 ? [$macro_box xMin] - 3 * $dbu : [$macro_box xMax] + 2 * $dbu) / double($dbu)}]
+  set name core_clk_sram_[string map {/ _ . _ \\ {} [ {} ] {}} [$macro getName]]
+  set buffer [trunk_inst $sram_buffer $name $bx [expr {$py / double($dbu)}]]
+  [$buffer findITerm A] connect [lindex $best 0]
+  set net [trunk_net $name CLOCK]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts [format "sram %-40s from %s, %.1f um away" [$macro getName] [[lindex $best 0] getName] [expr {[lindex $best 1] / double($dbu)}]]
 }
 
 detailed_placement

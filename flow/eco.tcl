@@ -11,16 +11,16 @@ read_spef -corner ff $build/droute.spef
 report_timing_summary routed
 
 # REPAIR
-# The last hold misses and the worst setup paths are repaired on the routed
-# database. Every cell that repair leaves alone is locked, so legalization
-# moves only new and resized cells.
+# The last hold misses are repaired on the routed database. Setup misses are
+# left alone here: they lie in the RTL, and a routed database gives the
+# resizer too little room to close them. Every cell that repair leaves
+# alone is locked, so legalization moves only new and resized cells.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 10
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -36,7 +36,8 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # REROUTE
 # The nets of every new, resized or moved cell lose their wires and are
-# routed again. The rest keep theirs.
+# routed again. The rest keep theirs. With nothing changed, the routed
+# database passes through as it is.
 set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -53,7 +54,8 @@ dict for {name net} $changed {
 }
 puts "eco: [dict size $changed] nets rerouted"
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-detailed_route -droute_end_iter 64 \
-  -output_drc $build/eco_drc.rpt -verbose 1
+if {[dict size $changed]} {
+  detailed_route -droute_end_iter 64 -output_drc $build/eco_drc.rpt -verbose 1
+}
 
 write_db $build/eco.odb

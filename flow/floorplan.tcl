@@ -153,8 +153,13 @@ puts [format "slices: west and front end %.1f um, lanes %s um" $front_width $lan
 
 # MACROS
 # Every SRAM stands against the north edge. The fakeram pins lie along its
-# west edge in R0, and along its east edge when mirrored (MY).
-set macro_y [expr {$core_top - [snap $sram_height $row_height]}]
+# west edge in R0, and along its east edge when mirrored (MY). They are M4
+# squares whose centres sit at 0.012 + 0.048 k um from the macro's origin,
+# as the M4 tracks do from the die's, so the macros stand on a multiple of
+# 0.048 um. Half a pitch off, no track passes through any pin and the router
+# cannot reach them (DRT-0255).
+set track_pitch 0.048
+set macro_y [expr {floor(($core_top - $sram_height) / $track_pitch + 1e-9) * $track_pitch}]
 proc place_sram {inst x orientation} {
   $inst setOrient $orientation
   $inst setLocation [um $x] [um $::macro_y]

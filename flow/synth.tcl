@@ -82,8 +82,21 @@ set channel [open $constraints w]
 puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $channel "set_load 3.898"
 close $channel
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
-  -constr $constraints -D $::env(CLOCK_PERIOD_PS)
+
+# ABC runs one round of restructuring instead of the five in the stock speed
+# script. Every round strashes a mapping whose area recovery has relaxed each
+# cone to the slowest one in the unit, and the later rounds left the long
+# adder paths slower. No delay target is given, because ABC sees each unit
+# alone with its inputs arriving at zero, and a target let it slow down the
+# paths from the SRAM read data.
+set abc_script $out/abc.script
+set channel [open $abc_script w]
+puts $channel [join {
+  "&get -n" "&st" "&dch" "&nf" "&st" "&syn2" "&if -g -K 6" "&synch2" "&nf" "&put"
+  "buffer -p -c" "topo" "upsize -c" "dnsize -c"
+} "\n"]
+close $channel
+abc -script $abc_script {*}$lib_args {*}$dont_use_args -constr $constraints
 
 splitnets
 opt_clean -purge

@@ -9,18 +9,46 @@ module skr_fmsub (
 );
 
     // STAGE 1: PARTIAL PRODUCTS
+    // The product exponent, with its zero and saturation cases, is formed here for
+    // both values of the product's top bit, beside the multiplier.
     logic        product_sign;
-    logic        product_zero;
-    logic [9:0]  exponent;
+    logic [9:0]  exponent_next;
+    logic        operand_zero;
     logic [23:0] low;
     logic [23:0] high;
+    logic [1:0]  zero;
+    logic [1:0]  saturate;
+    logic [1:0][7:0] exponent;
+
+    assign exponent_next = {2'b00, x[23:16]} + {2'b00, y[23:16]} - 10'd128;
+    assign operand_zero = (x[15:0] == 16'd0) || (y[15:0] == 16'd0);
 
     always_ff @(posedge clk) begin
         product_sign <= x[24] ^ y[24];
-        product_zero <= (x[15:0] == 16'd0) || (y[15:0] == 16'd0);
-        exponent <= {2'b00, x[23:16]} + {2'b00, y[23:16]} - 10'd128;
         low <= x[15:0] * y[7:0];
         high <= x[15:0] * y[15:8];
+    end
+
+    for (genvar t = 0; t < 2; t++) begin : g_exponent
+        logic [9:0] biased;
+        logic       zero_next;
+        logic       saturate_next;
+
+        assign biased = exponent_next + 10'(t);
+        assign zero_next = operand_zero || biased[9] || (biased == 10'd0);
+        assign saturate_next = !zero_next && biased[8];
+
+        always_ff @(posedge clk) begin
+            zero[t] <= zero_next;
+            saturate[t] <= saturate_next;
+            if (zero_next) begin
+                exponent[t] <= 8'd0;
+            end else if (saturate_next) begin
+                exponent[t] <= 8'hFF;
+            end else begin
+                exponent[t] <= biased[7:0];
+            end
+        end
     end
 
     // STAGE 2: PRODUCT AND ALIGNMENT
@@ -44,25 +72,17 @@ module skr_fmsub (
     logic [1:0][17:0] product_aligned;
 
     for (genvar t = 0; t < 2; t++) begin : g_top
-        logic [9:0]  biased;
-        logic        zero;
-        logic        saturate;
         logic [15:0] mantissa;
 
-        assign biased = exponent + 10'(t);
-        assign zero = product_zero || biased[9] || (biased == 10'd0);
-        assign saturate = !zero && biased[8];
         assign mantissa = (t == 1) ? full[31:16] : full[30:15];
+        assign product_exponent[t] = exponent[t];
 
         always_comb begin
-            if (zero) begin
-                product_exponent[t] = 8'd0;
+            if (zero[t]) begin
                 product_mantissa[t] = 16'd0;
-            end else if (saturate) begin
-                product_exponent[t] = 8'hFF;
+            end else if (saturate[t]) begin
                 product_mantissa[t] = 16'hFFFF;
             end else begin
-                product_exponent[t] = biased[7:0];
                 product_mantissa[t] = mantissa;
             end
         end

@@ -7,11 +7,15 @@ module skr_int_to_float (
 );
 
     // STAGE 1: SUM AND MAGNITUDE
+    // The negated sum is formed beside the sum, as ~value + ~bias + 2, so the
+    // sign only selects between two adders instead of starting a second one.
     logic [34:0] total;
+    logic [34:0] negated;
     logic [34:0] magnitude_next;
 
     assign total = {value[33], value} + {11'd0, bias};
-    assign magnitude_next = total[34] ? (35'd0 - total) : total;
+    assign negated = ~{value[33], value} + ~{11'd0, bias} + 35'd2;
+    assign magnitude_next = total[34] ? negated : total;
 
     logic        sign;
     logic [34:0] magnitude;

@@ -62,6 +62,7 @@ module skr_lane #(
   logic [1:0]  complete_buffer;
   logic [1:0]  tap_buffer;
   logic [3:0]  tap_index;
+  logic [47:0] tap_select;
   logic [11:0] tap_pixel;
   logic [1:0]  tap_phase;
   logic [47:0] job_c;
@@ -85,7 +86,7 @@ module skr_lane #(
     .complete        (job_complete),
     .complete_buffer (complete_buffer),
     .tap_buffer      (tap_buffer),
-    .tap_index       (tap_index),
+    .tap_select      (tap_select),
     .tap_pixel       (tap_pixel),
     .tap_phase       (tap_phase),
     .steer_buffer    (pending_buffer),
@@ -167,6 +168,38 @@ module skr_lane #(
   assign tap_buffer = tap_pass2 ? pass2_buffer : pass1_buffer;
   assign tap_index = tap_pass2 ? pass2_offset[3:0] : slot_cycle[3:0];
 
+  // TAP SELECT
+  // The tap pixel is read with a one-hot select registered from the next state
+  // of the slot sequence. So the read does not wait for the slot decode, and
+  // no buffer select drives the whole window multiplexer.
+  logic [5:0] next_cycle;
+  logic       next_running;
+  logic       next_pass2;
+  logic [1:0] next_buffer1;
+  logic [1:0] next_buffer2;
+  logic       next_tap2;
+  logic [5:0] next_offset;
+  logic [1:0] next_buffer;
+  logic [3:0] next_index;
+
+  assign next_cycle = slot_start ? 6'd0 : (running ? slot_cycle + 6'd1 : slot_cycle);
+  assign next_running = slot_start ? (pending || pass1_valid || pass2_valid) : running;
+  assign next_pass2 = slot_start ? pass1_valid : pass2_valid;
+  assign next_buffer1 = slot_start ? pending_buffer : pass1_buffer;
+  assign next_buffer2 = slot_start ? pass1_buffer : pass2_buffer;
+  assign next_tap2 = next_running && next_pass2 && next_cycle >= 6'd40 && next_cycle < 6'd56;
+  assign next_offset = next_cycle - 6'd40;
+  assign next_buffer = next_tap2 ? next_buffer2 : next_buffer1;
+  assign next_index = next_tap2 ? next_offset[3:0] : next_cycle[3:0];
+
+  always_ff @(posedge clk) begin
+    for (int buffer = 0; buffer < 3; buffer++) begin
+      for (int index = 0; index < 16; index++) begin
+        tap_select[16 * buffer + index] <= next_buffer == 2'(buffer) && next_index == 4'(index);
+      end
+    end
+  end
+
   // CLOCK GATE
   // The gated logic must see exactly the running cycles, because the solver
   // follows a static schedule and a context may be in flight when the lane stops.
@@ -201,6 +234,8 @@ module skr_lane #(
   logic        weight_first;
   logic [2:0]  weight_x;
   logic [2:0]  weight_y;
+  logic [1:0][3:0] weight_x_control;
+  logic [1:0][3:0] weight_y_control;
   logic [11:0] weight_pixel;
 
   skr_lane_weight u_weight (
@@ -219,6 +254,8 @@ module skr_lane #(
     .weight_first (weight_first),
     .weight_x     (weight_x),
     .weight_y     (weight_y),
+    .weight_x_control (weight_x_control),
+    .weight_y_control (weight_y_control),
     .weight_pixel (weight_pixel)
   );
 
@@ -233,6 +270,8 @@ module skr_lane #(
     .first   (weight_first),
     .tap_x   (weight_x),
     .tap_y   (weight_y),
+    .tap_x_control (weight_x_control),
+    .tap_y_control (weight_y_control),
     .pixel   (weight_pixel),
     .moments (moments),
     .rhs     (rhs)
@@ -240,7 +279,10 @@ module skr_lane #(
 
   // SOLVER
   // Context 1 solves the second pass of the job two slots back, context 0 the
-  // first pass of the job in this slot.
+  // first pass of the job in this slot. A tap takes 12 cycles from its slot
+  // cycle to the moments (seven weight and five moment stages), so the last
+  // taps (15 and 55) are in at slot cycles 27 and 3. The solver samples them
+  // in the cycle after its start.
   logic        solve_start;
   logic        solve_done;
   logic        solve_done_ctx;
@@ -248,13 +290,13 @@ module skr_lane #(
   logic [24:0] beta_x;
   logic [24:0] beta_y;
 
-  assign solve_start = running && (slot_cycle == 6'd0 || slot_cycle == 6'd24);
+  assign solve_start = running && (slot_cycle == 6'd2 || slot_cycle == 6'd26);
 
   skr_solver u_solver (
     .clk            (gclk),
     .rst_n          (rst_n),
     .start          (solve_start),
-    .start_ctx      (slot_cycle == 6'd0),
+    .start_ctx      (slot_cycle == 6'd2),
     .moments        (moments),
     .rhs            (rhs),
     .regularization (regularization),
@@ -337,8 +379,10 @@ module skr_lane #(
 
   assert property (@(posedge clk) disable iff (!rst_n) !(solve_done && solve_done_ctx) || (slot_cycle > 6'd0 && slot_cycle <= 6'd48));
 
-  assert property (@(posedge clk) disable iff (!rst_n) !steer_done || (slot_cycle > 6'd17 && slot_cycle <= 6'd39));
+  assert property (@(posedge clk) disable iff (!rst_n) !steer_done || (slot_cycle > 6'd17 && slot_cycle <= 6'd40));
 
   assert property (@(posedge clk) disable iff (!rst_n) !job_complete || !pending || slot_start);
+
+  assert property (@(posedge clk) disable iff (!rst_n) !tap_valid || tap_select[16 * tap_buffer + 6'(tap_index)]);
 
 endmodule

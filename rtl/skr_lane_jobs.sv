@@ -8,7 +8,7 @@ module skr_lane_jobs (
   output logic        complete,        // beat 5 written this cycle
   output logic [1:0]  complete_buffer,
   input  logic [1:0]  tap_buffer,
-  input  logic [3:0]  tap_index,       // {row, column}
+  input  logic [47:0] tap_select,      // one-hot {buffer, row, column}
   output logic [11:0] tap_pixel,
   output logic [1:0]  tap_phase,       // {b, a}
   input  logic [1:0]  steer_buffer,
@@ -53,17 +53,14 @@ module skr_lane_jobs (
   assign complete_buffer = write_buffer;
 
   // READ
-  logic [191:0] window;
-
   always_comb begin
-    case (tap_buffer)
-      2'd0: window = job[0][191:0];
-      2'd1: window = job[1][191:0];
-      default: window = job[2][191:0];
-    endcase
+    tap_pixel = 12'd0;
+    for (int index = 0; index < BUFFERS; index++) begin
+      for (int pixel = 0; pixel < 16; pixel++) begin
+        tap_pixel = tap_pixel | (job[index][12 * pixel +: 12] & {12{tap_select[16 * index + pixel]}});
+      end
+    end
   end
-
-  assign tap_pixel = window[12 * tap_index +: 12];
 
   always_comb begin
     case (tap_buffer)

@@ -5,7 +5,7 @@ module skr_lane_refine (
   input  logic        capture,         // first solve done
   input  logic [24:0] beta_x,
   input  logic [24:0] beta_y,
-  input  logic        start,           // slot cycle 9
+  input  logic        start,           // slot cycle 8
   input  logic [78:0] covariance,      // {G22, G12, G11} of the job, held while refining
   input  logic [15:0] refine_gain,
   input  logic [15:0] steer_floor,
@@ -66,7 +66,7 @@ module skr_lane_refine (
       step <= 4'd0;
     end else if (active) begin
       step <= step + 4'd1;
-      if (step == 4'd8) begin
+      if (step == 4'd9) begin
         active <= 1'b0;
       end
     end
@@ -142,8 +142,9 @@ module skr_lane_refine (
     product_delayed <= product;
   end
 
-  // TRUNCATE AND ADD
-  // Steps 5, 6 and 7 see the gained products of G11, G12 and G22 in turn.
+  // TRUNCATE
+  // Steps 5, 6 and 7 see the gained products of G11, G12 and G22 in turn, and
+  // their truncated terms are added in steps 6, 7 and 8.
   logic               term_sign;
   logic [7:0]         term_exponent;
   logic [15:0]        term_mantissa;
@@ -151,15 +152,17 @@ module skr_lane_refine (
   logic [41:0]        shifted;
   logic               saturate;
   logic [25:0]        magnitude;
+  logic signed [28:0] delta_next;
   logic signed [28:0] delta;
   logic signed [28:0] current;
   logic signed [28:0] total;
   logic signed [28:0] limited;
+  logic               term_cross;
   logic               is_cross;
 
   assign {term_sign, term_exponent, term_mantissa} = product;
   assign right = 10'sd121 - signed'(10'(term_exponent));
-  assign is_cross = step == 4'd6;
+  assign term_cross = step == 4'd6;
 
   always_comb begin
     shifted = 42'd0;
@@ -177,21 +180,28 @@ module skr_lane_refine (
     magnitude = shifted[25:0];
 
     if (term_mantissa == 16'd0) begin
-      delta = 29'sd0;
+      delta_next = 29'sd0;
     end else if (!term_sign) begin
-      delta = saturate ? DIAG_MAX : signed'(29'(magnitude));
-    end else if (!is_cross) begin
-      delta = 29'sd0;
+      delta_next = saturate ? DIAG_MAX : signed'(29'(magnitude));
+    end else if (!term_cross) begin
+      delta_next = 29'sd0;
     end else begin
-      delta = saturate ? CROSS_MIN : -signed'(29'(magnitude));
+      delta_next = saturate ? CROSS_MIN : -signed'(29'(magnitude));
     end
+  end
 
+  // ADD AND LIMIT
+  always_ff @(posedge clk) begin
+    delta <= delta_next;
+    is_cross <= term_cross;
     case (step)
-      4'd5: current = signed'(29'(covariance[25:0]));
-      4'd6: current = 29'(signed'(covariance[52:26]));
-      default: current = signed'(29'(covariance[78:53]));
+      4'd5: current <= signed'(29'(covariance[25:0]));
+      4'd6: current <= 29'(signed'(covariance[52:26]));
+      default: current <= signed'(29'(covariance[78:53]));
     endcase
+  end
 
+  always_comb begin
     total = current + delta;
     if (total > DIAG_MAX) begin
       limited = DIAG_MAX;
@@ -207,13 +217,13 @@ module skr_lane_refine (
   logic [25:0] refined_22;
 
   always_ff @(posedge clk) begin
-    if (active && step == 4'd5) begin
+    if (active && step == 4'd6) begin
       refined_11 <= limited[25:0];
     end
-    if (active && step == 4'd6) begin
+    if (active && step == 4'd7) begin
       refined_12 <= limited[26:0];
     end
-    if (active && step == 4'd7) begin
+    if (active && step == 4'd8) begin
       refined_22 <= limited[25:0];
     end
   end
@@ -224,7 +234,7 @@ module skr_lane_refine (
   logic [15:0] c12;
   logic [15:0] c22;
 
-  assign steer_start = active && step == 4'd8;
+  assign steer_start = active && step == 4'd9;
 
   skr_steer u_steer (
     .clk   (clk),

@@ -15,6 +15,8 @@ module skr_lane_weight (
   output logic        weight_first,
   output logic [2:0]  weight_x,
   output logic [2:0]  weight_y,
+  output logic [1:0][3:0] weight_x_control,  // decoded weight_x, two copies
+  output logic [1:0][3:0] weight_y_control,
   output logic [11:0] weight_pixel
 );
 
@@ -50,11 +52,51 @@ module skr_lane_weight (
 
   assign {c22, c12, c11} = steering;
 
+  // TAP REGISTER
+  // The tap is registered on entry, so the form products do not wait for the
+  // lane's slot decode and job buffer multiplexer. The offset codes drive a
+  // wide select each, so every product has its own copy of them.
+  logic            entry_valid;
+  logic            entry_first;
+  logic [11:0]     entry_pixel;
+  logic [2:0][2:0] entry_x;          // pipe, diagonal, cross
+  logic [2:0][2:0] entry_y;          // pipe, diagonal, cross
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= tap_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_first <= tap_first;
+    entry_pixel <= tap_pixel;
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_entry_x
+    for (genvar b = 0; b < 3; b++) begin : g_bit
+      (* keep *) always_ff @(posedge clk) begin
+        entry_x[k][b] <= tap_x[b];
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_entry_y
+    for (genvar b = 0; b < 3; b++) begin : g_bit
+      (* keep *) always_ff @(posedge clk) begin
+        entry_y[k][b] <= tap_y[b];
+      end
+    end
+  end
+
   // FORM PRODUCTS
   logic               form_valid;
   logic               form_first;
   logic [2:0]         form_x;
   logic [2:0]         form_y;
+  logic [2:0]         cross_y;
   logic [11:0]        form_pixel;
   logic [21:0]        diag_x;        // c11 ux^2
   logic [21:0]        diag_y;        // c22 uy^2
@@ -63,36 +105,64 @@ module skr_lane_weight (
   logic signed [39:0] diag_y_full;
   logic signed [39:0] cross_x_full;
 
-  assign diag_x_full = times_square(40'(c11), tap_x);
-  assign diag_y_full = times_square(40'(c22), tap_y);
-  assign cross_x_full = times_offset(40'(signed'(c12)), tap_x);
+  assign diag_x_full = times_square(40'(c11), entry_x[1]);
+  assign diag_y_full = times_square(40'(c22), entry_y[1]);
+  assign cross_x_full = times_offset(40'(signed'(c12)), entry_x[2]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       form_valid <= 1'b0;
     end else begin
-      form_valid <= tap_valid;
+      form_valid <= entry_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    form_first <= tap_first;
-    form_x <= tap_x;
-    form_y <= tap_y;
-    form_pixel <= tap_pixel;
+    form_first <= entry_first;
+    form_x <= entry_x[0];
+    form_y <= entry_y[0];
+    cross_y <= entry_y[2];
+    form_pixel <= entry_pixel;
     diag_x <= diag_x_full[21:0];
     diag_y <= diag_y_full[21:0];
     cross_x <= cross_x_full[19:0];
   end
 
-  // FORM AND TABLE INDEX
+  // CROSS TERM AND DIAGONAL SUM
+  logic               sum_stage_valid;
+  logic               sum_stage_first;
+  logic [2:0]         sum_stage_x;
+  logic [2:0]         sum_stage_y;
+  logic [11:0]        sum_stage_pixel;
+  logic [22:0]        diag_sum;      // c11 ux^2 + c22 uy^2
+  logic signed [24:0] cross_term;    // c12 ux uy
   logic signed [39:0] cross_full;
+
+  assign cross_full = times_offset(40'(cross_x), cross_y);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_stage_valid <= 1'b0;
+    end else begin
+      sum_stage_valid <= form_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_stage_first <= form_first;
+    sum_stage_x <= form_x;
+    sum_stage_y <= form_y;
+    sum_stage_pixel <= form_pixel;
+    diag_sum <= 23'(diag_x) + 23'(diag_y);
+    cross_term <= cross_full[24:0];
+  end
+
+  // FORM AND TABLE INDEX
   logic signed [25:0] form;
   logic [7:0]         index;
   logic [7:0]         fraction;
 
-  assign cross_full = times_offset(40'(cross_x), form_y);
-  assign form = signed'({4'd0, diag_x}) + signed'({4'd0, diag_y}) + signed'({cross_full[24:0], 1'b0});
+  assign form = signed'({3'd0, diag_sum}) + signed'({cross_term, 1'b0});
 
   always_comb begin
     if (form[25]) begin
@@ -117,17 +187,17 @@ module skr_lane_weight (
     if (!rst_n) begin
       table_read <= 1'b0;
     end else begin
-      table_read <= form_valid;
+      table_read <= sum_stage_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     table_addr <= index;
     read_fraction <= fraction;
-    read_first <= form_first;
-    read_x <= form_x;
-    read_y <= form_y;
-    read_pixel <= form_pixel;
+    read_first <= sum_stage_first;
+    read_x <= sum_stage_x;
+    read_y <= sum_stage_y;
+    read_pixel <= sum_stage_pixel;
   end
 
   // TABLE WORD
@@ -156,13 +226,16 @@ module skr_lane_weight (
 
   // INTERPOLATION
   // value + (slope * fraction >> 8) is formed as (value * 256 + slope * fraction) >> 8.
-  logic signed [25:0] sum;
+  // The product is registered straight behind the table, and the sum is formed
+  // with the clamp.
+  logic signed [24:0] slope_product;
+  logic signed [24:0] product;
+  logic [15:0]        value;
   logic               sum_valid;
   logic               sum_first;
   logic [2:0]         sum_x;
   logic [2:0]         sum_y;
   logic [11:0]        sum_pixel;
-  logic signed [24:0] slope_product;
 
   assign slope_product = signed'(table_word[31:16]) * signed'({1'b0, word_fraction});
 
@@ -175,7 +248,8 @@ module skr_lane_weight (
   end
 
   always_ff @(posedge clk) begin
-    sum <= signed'({2'b00, table_word[15:0], 8'd0}) + 26'(slope_product);
+    product <= slope_product;
+    value <= table_word[15:0];
     sum_first <= word_first;
     sum_x <= word_x;
     sum_y <= word_y;
@@ -183,7 +257,10 @@ module skr_lane_weight (
   end
 
   // CLAMP
-  logic [15:0] clamped;
+  logic signed [25:0] sum;
+  logic [15:0]        clamped;
+
+  assign sum = signed'({2'b00, value, 8'd0}) + 26'(product);
 
   always_comb begin
     if (sum[25]) begin
@@ -202,6 +279,30 @@ module skr_lane_weight (
     end else begin
       weight <= sum_valid ? clamped : 16'd0;
       weight_first <= sum_valid && sum_first;
+    end
+  end
+
+  // The moment unit multiplies by the offsets in the next cycle, so it gets the
+  // codes decoded as well, as {shift by 3, shift by 2, high negative, low negative}.
+  function automatic logic [3:0] decode(input logic [2:0] code);
+    return {code == 3'd0 || code == 3'd7, code == 3'd1 || code == 3'd6, !code[2],
+            code == 3'd1 || code == 3'd2 || code == 3'd4 || code == 3'd7};
+  endfunction
+
+  logic [3:0] sum_x_control;
+  logic [3:0] sum_y_control;
+
+  assign sum_x_control = decode(sum_x);
+  assign sum_y_control = decode(sum_y);
+
+  for (genvar half = 0; half < 2; half++) begin : g_control
+    for (genvar b = 0; b < 4; b++) begin : g_bit
+      (* keep *) always_ff @(posedge clk) begin
+        weight_x_control[half][b] <= sum_x_control[b];
+      end
+      (* keep *) always_ff @(posedge clk) begin
+        weight_y_control[half][b] <= sum_y_control[b];
+      end
     end
   end
 

@@ -5,13 +5,19 @@ module skr_solver_schedule (
     input  logic [5:0][27:0]            rhs,
     output logic [1:0][11:0][33:0]  chain_value,
     output logic [1:0][11:0]        chain_diagonal,
-    output logic [47:0]                 multiply_x_select,
-    output logic [47:0]                 multiply_y_select,
-    output logic [2:0][47:0]            fms_x_select,
-    output logic [2:0][47:0]            fms_y_select,
-    output logic [2:0][47:0]            fms_acc_select,
+    output logic [54:0]                 multiply_x_select,
+    output logic [54:0]                 multiply_y_select,
+    output logic [2:0][54:0]            fms_x_select,
+    output logic [2:0][54:0]            fms_y_select,
+    output logic [2:0][54:0]            fms_acc_select,
     output logic [2:0]                  fms_negate,
-    output logic [47:0]                 recip_select,
+    output logic [54:0]                 recip_select,
+    output logic [6:0]                  multiply_x_direct,
+    output logic [6:0]                  multiply_y_direct,
+    output logic [2:0][6:0]             fms_x_direct,
+    output logic [2:0][6:0]             fms_y_direct,
+    output logic [2:0][6:0]             fms_acc_direct,
+    output logic [6:0]                  recip_direct,
     output logic [47:0]                 write_enable,
     output logic [47:0][6:0]            write_source,
     output logic [2:0][6:0]             beta_source,
@@ -77,1145 +83,940 @@ module skr_solver_schedule (
         fms_acc_select = '0;
         fms_negate = '0;
         recip_select = '0;
+        multiply_x_direct = '0;
+        multiply_y_direct = '0;
+        fms_x_direct = '0;
+        fms_y_direct = '0;
+        fms_acc_direct = '0;
+        recip_direct = '0;
         write_enable = '0;
         write_source = '0;
         beta_source = '0;
         finish = '0;
-        write_source[2][0] = 1'b1;
-        write_source[9][0] = 1'b1;
-        write_source[11][0] = 1'b1;
-        write_source[14][5] = 1'b1;
-        write_source[20][0] = 1'b1;
-        write_source[23][5] = 1'b1;
-        write_source[24][3] = 1'b1;
-        write_source[33][6] = 1'b1;
+        write_source[3][2] = 1'b1;
+        write_source[7][6] = 1'b1;
+        write_source[9][6] = 1'b1;
+        write_source[12][0] = 1'b1;
+        write_source[18][0] = 1'b1;
+        write_source[21][1] = 1'b1;
+        write_source[34][3] = 1'b1;
         write_source[36][0] = 1'b1;
-        write_source[40][3] = 1'b1;
+        write_source[39][6] = 1'b1;
+        write_source[41][5] = 1'b1;
+        write_source[43][2] = 1'b1;
+        write_source[47][4] = 1'b1;
         case (slot)
             6'd0: begin
-                fms_acc_select[0][10] = 1'b1;
                 fms_negate[0] = 1'b1;
-            end
-            6'd1: begin
-                fms_x_select[0][36] = 1'b1;
-                fms_y_select[0][35] = 1'b1;
-                write_enable[1] = 1'b1;
-                write_enable[42] = 1'b1;
-                write_enable[45] = 1'b1;
-                write_source[1][6] = 1'b1;
-                write_source[42][5] = 1'b1;
-                write_source[45][1] = 1'b1;
+                fms_x_select[0][22] = 1'b1;
+                fms_y_select[0][36] = 1'b1;
             end
             6'd2: begin
-                fms_acc_select[0][45] = 1'b1;
+                fms_acc_direct[0][1] = 1'b1;
                 fms_negate[0] = 1'b1;
-                multiply_x_select[42] = 1'b1;
-                multiply_y_select[42] = 1'b1;
-                recip_select[1] = 1'b1;
-                write_enable[1] = 1'b1;
-                write_enable[21] = 1'b1;
-                write_source[1][6] = 1'b1;
-                write_source[21][5] = 1'b1;
+                multiply_x_direct[5] = 1'b1;
+                multiply_y_direct[5] = 1'b1;
+                recip_direct[6] = 1'b1;
+                write_enable[44] = 1'b1;
+                write_source[44][5] = 1'b1;
             end
             6'd3: begin
-                beta_source[1][1] = 1'b1;
-                finish[0] = 1'b1;
-                multiply_x_select[1] = 1'b1;
-                multiply_y_select[1] = 1'b1;
-                write_enable[23] = 1'b1;
-                write_enable[35] = 1'b1;
-                write_enable[44] = 1'b1;
-                write_enable[7] = 1'b1;
-                write_source[35][0] = 1'b1;
-                write_source[44][4] = 1'b1;
-                write_source[7][6] = 1'b1;
+                fms_y_select[1][54] = 1'b1;
+                multiply_x_direct[6] = 1'b1;
+                multiply_y_direct[6] = 1'b1;
+                multiply_y_select[44] = 1'b1;
+                write_enable[17] = 1'b1;
+                write_enable[39] = 1'b1;
+                write_source[17][5] = 1'b1;
             end
             6'd4: begin
-                fms_x_select[0][44] = 1'b1;
-                fms_x_select[1][1] = 1'b1;
-                fms_x_select[2][7] = 1'b1;
-                fms_y_select[0][35] = 1'b1;
-                fms_y_select[1][44] = 1'b1;
-                fms_y_select[2][7] = 1'b1;
-                multiply_x_select[42] = 1'b1;
-                multiply_y_select[44] = 1'b1;
-                write_enable[15] = 1'b1;
+                beta_source[1][1] = 1'b1;
+                finish[0] = 1'b1;
+                fms_acc_select[0][17] = 1'b1;
+                fms_x_direct[0][0] = 1'b1;
+                fms_x_direct[1][4] = 1'b1;
+                fms_x_direct[2][6] = 1'b1;
+                fms_x_select[1][52] = 1'b1;
+                fms_y_direct[0][4] = 1'b1;
+                fms_y_direct[2][6] = 1'b1;
+                fms_y_select[0][52] = 1'b1;
+                fms_y_select[1][54] = 1'b1;
+                fms_y_select[2][52] = 1'b1;
+                multiply_x_direct[4] = 1'b1;
+                multiply_x_select[52] = 1'b1;
+                write_enable[17] = 1'b1;
                 write_enable[38] = 1'b1;
-                write_enable[43] = 1'b1;
-                write_source[15][6] = 1'b1;
-                write_source[38][5] = 1'b1;
-                write_source[43][0] = 1'b1;
+                write_enable[47] = 1'b1;
+                write_source[17][5] = 1'b1;
+                write_source[38][6] = 1'b1;
             end
             6'd5: begin
-                fms_acc_select[0][21] = 1'b1;
                 fms_negate[0] = 1'b1;
-                fms_x_select[0][43] = 1'b1;
-                fms_x_select[1][7] = 1'b1;
-                fms_x_select[2][15] = 1'b1;
-                fms_y_select[0][44] = 1'b1;
-                fms_y_select[1][44] = 1'b1;
-                fms_y_select[2][44] = 1'b1;
-                multiply_x_select[38] = 1'b1;
-                multiply_y_select[44] = 1'b1;
-                write_enable[0] = 1'b1;
-                write_enable[18] = 1'b1;
-                write_enable[21] = 1'b1;
-                write_source[0][6] = 1'b1;
-                write_source[18][0] = 1'b1;
-                write_source[21][5] = 1'b1;
+                fms_x_direct[0][0] = 1'b1;
+                fms_x_direct[2][6] = 1'b1;
+                fms_x_select[0][39] = 1'b1;
+                fms_x_select[1][38] = 1'b1;
+                fms_y_select[2][54] = 1'b1;
+                multiply_x_select[54] = 1'b1;
+                multiply_y_direct[5] = 1'b1;
+                multiply_y_select[54] = 1'b1;
+                write_enable[29] = 1'b1;
+                write_source[29][6] = 1'b1;
             end
             6'd6: begin
-                fms_acc_select[0][21] = 1'b1;
+                fms_acc_direct[0][5] = 1'b1;
+                fms_acc_select[0][17] = 1'b1;
+                fms_acc_select[1][29] = 1'b1;
+                fms_acc_select[2][54] = 1'b1;
                 fms_negate[0] = 1'b1;
-                fms_x_select[0][18] = 1'b1;
-                fms_x_select[1][7] = 1'b1;
-                fms_x_select[2][15] = 1'b1;
-                fms_y_select[0][1] = 1'b1;
-                fms_y_select[1][18] = 1'b1;
-                fms_y_select[2][18] = 1'b1;
-                multiply_x_select[15] = 1'b1;
-                multiply_y_select[15] = 1'b1;
-                write_enable[21] = 1'b1;
-                write_enable[27] = 1'b1;
-                write_enable[43] = 1'b1;
-                write_enable[45] = 1'b1;
-                write_enable[47] = 1'b1;
-                write_enable[4] = 1'b1;
-                write_source[21][6] = 1'b1;
-                write_source[27][0] = 1'b1;
-                write_source[43][5] = 1'b1;
-                write_source[45][1] = 1'b1;
-                write_source[47][2] = 1'b1;
-                write_source[4][3] = 1'b1;
+                fms_x_direct[2][0] = 1'b1;
+                fms_x_select[0][38] = 1'b1;
+                fms_x_select[1][44] = 1'b1;
+                fms_x_select[2][47] = 1'b1;
+                fms_y_direct[0][0] = 1'b1;
+                fms_y_direct[1][0] = 1'b1;
+                write_enable[10] = 1'b1;
+                write_enable[7] = 1'b1;
+                write_source[10][0] = 1'b1;
             end
             6'd7: begin
-                fms_acc_select[0][23] = 1'b1;
-                fms_acc_select[1][15] = 1'b1;
-                fms_acc_select[2][0] = 1'b1;
+                fms_acc_select[0][7] = 1'b1;
+                fms_acc_select[1][53] = 1'b1;
+                fms_acc_select[2][54] = 1'b1;
                 fms_negate[0] = 1'b1;
                 fms_negate[1] = 1'b1;
                 fms_negate[2] = 1'b1;
-                fms_x_select[0][7] = 1'b1;
-                fms_x_select[1][27] = 1'b1;
-                fms_x_select[2][4] = 1'b1;
-                fms_y_select[0][47] = 1'b1;
-                fms_y_select[1][42] = 1'b1;
-                fms_y_select[2][44] = 1'b1;
-                recip_select[45] = 1'b1;
-                write_enable[23] = 1'b1;
-                write_enable[30] = 1'b1;
-                write_enable[33] = 1'b1;
-                write_enable[45] = 1'b1;
-                write_enable[4] = 1'b1;
-                write_enable[9] = 1'b1;
-                write_source[30][2] = 1'b1;
-                write_source[45][1] = 1'b1;
-                write_source[4][3] = 1'b1;
+                fms_x_select[0][50] = 1'b1;
+                fms_x_select[1][39] = 1'b1;
+                fms_y_direct[0][2] = 1'b1;
+                fms_y_direct[1][0] = 1'b1;
+                fms_y_direct[2][3] = 1'b1;
+                fms_y_select[0][29] = 1'b1;
+                fms_y_select[1][48] = 1'b1;
+                fms_y_select[2][10] = 1'b1;
+                recip_direct[1] = 1'b1;
+                write_enable[12] = 1'b1;
+                write_enable[3] = 1'b1;
             end
             6'd8: begin
-                fms_acc_select[0][0] = 1'b1;
-                fms_acc_select[1][43] = 1'b1;
-                fms_acc_select[2][21] = 1'b1;
+                fms_acc_select[0][53] = 1'b1;
                 fms_negate[0] = 1'b1;
                 fms_negate[1] = 1'b1;
                 fms_negate[2] = 1'b1;
-                fms_x_select[0][15] = 1'b1;
-                fms_x_select[1][27] = 1'b1;
-                fms_x_select[2][33] = 1'b1;
-                fms_y_select[0][47] = 1'b1;
-                fms_y_select[1][1] = 1'b1;
-                fms_y_select[2][18] = 1'b1;
-                multiply_x_select[33] = 1'b1;
-                multiply_y_select[33] = 1'b1;
-                write_enable[0] = 1'b1;
+                fms_x_direct[2][6] = 1'b1;
+                multiply_x_direct[6] = 1'b1;
+                multiply_y_direct[6] = 1'b1;
                 write_enable[18] = 1'b1;
+                write_enable[21] = 1'b1;
                 write_enable[35] = 1'b1;
-                write_enable[38] = 1'b1;
-                write_enable[41] = 1'b1;
-                write_enable[42] = 1'b1;
-                write_source[0][6] = 1'b1;
-                write_source[18][2] = 1'b1;
-                write_source[35][4] = 1'b1;
-                write_source[38][1] = 1'b1;
-                write_source[41][5] = 1'b1;
-                write_source[42][3] = 1'b1;
+                write_enable[4] = 1'b1;
+                write_enable[9] = 1'b1;
+                write_source[35][3] = 1'b1;
+                write_source[4][2] = 1'b1;
             end
             6'd9: begin
-                fms_acc_select[0][23] = 1'b1;
-                fms_acc_select[1][41] = 1'b1;
-                fms_acc_select[2][0] = 1'b1;
+                fms_acc_direct[1][5] = 1'b1;
+                fms_acc_direct[2][6] = 1'b1;
                 fms_negate[0] = 1'b1;
                 fms_negate[1] = 1'b1;
                 fms_negate[2] = 1'b1;
-                fms_x_select[0][38] = 1'b1;
-                fms_x_select[1][18] = 1'b1;
-                fms_x_select[2][18] = 1'b1;
-                fms_y_select[0][35] = 1'b1;
-                fms_y_select[1][18] = 1'b1;
-                fms_y_select[2][35] = 1'b1;
-                multiply_x_select[38] = 1'b1;
-                multiply_y_select[38] = 1'b1;
-                write_enable[10] = 1'b1;
-                write_enable[11] = 1'b1;
-                write_enable[1] = 1'b1;
-                write_enable[23] = 1'b1;
-                write_enable[24] = 1'b1;
-                write_enable[5] = 1'b1;
-                write_source[10][1] = 1'b1;
-                write_source[1][2] = 1'b1;
-                write_source[5][6] = 1'b1;
+                fms_x_direct[0][1] = 1'b1;
+                fms_x_direct[1][2] = 1'b1;
+                fms_x_direct[2][4] = 1'b1;
+                fms_x_select[0][4] = 1'b1;
+                fms_x_select[1][3] = 1'b1;
+                fms_x_select[2][9] = 1'b1;
+                fms_y_direct[0][4] = 1'b1;
+                fms_y_direct[1][2] = 1'b1;
+                fms_y_direct[2][2] = 1'b1;
+                fms_y_select[0][29] = 1'b1;
+                fms_y_select[1][9] = 1'b1;
+                fms_y_select[2][4] = 1'b1;
+                multiply_x_direct[1] = 1'b1;
+                multiply_x_select[52] = 1'b1;
+                multiply_y_direct[1] = 1'b1;
+                write_enable[20] = 1'b1;
+                write_enable[22] = 1'b1;
+                write_enable[3] = 1'b1;
+                write_enable[44] = 1'b1;
+                write_enable[7] = 1'b1;
+                write_source[20][4] = 1'b1;
+                write_source[22][1] = 1'b1;
+                write_source[44][3] = 1'b1;
             end
             6'd10: begin
-                fms_x_select[0][15] = 1'b1;
-                fms_x_select[1][47] = 1'b1;
-                fms_x_select[2][33] = 1'b1;
-                fms_y_select[0][30] = 1'b1;
-                fms_y_select[1][33] = 1'b1;
-                fms_y_select[2][30] = 1'b1;
-                multiply_x_select[1] = 1'b1;
-                multiply_y_select[35] = 1'b1;
-                write_enable[19] = 1'b1;
-                write_enable[21] = 1'b1;
-                write_enable[22] = 1'b1;
-                write_enable[30] = 1'b1;
-                write_enable[41] = 1'b1;
-                write_enable[43] = 1'b1;
-                write_source[19][1] = 1'b1;
-                write_source[21][6] = 1'b1;
-                write_source[22][2] = 1'b1;
-                write_source[30][3] = 1'b1;
-                write_source[41][5] = 1'b1;
-                write_source[43][0] = 1'b1;
+                fms_acc_select[0][7] = 1'b1;
+                fms_acc_select[1][53] = 1'b1;
+                fms_acc_select[2][54] = 1'b1;
+                fms_x_select[1][38] = 1'b1;
+                fms_x_select[2][44] = 1'b1;
+                fms_y_select[0][20] = 1'b1;
+                fms_y_select[1][12] = 1'b1;
+                fms_y_select[2][20] = 1'b1;
+                multiply_x_select[44] = 1'b1;
+                multiply_y_direct[2] = 1'b1;
+                multiply_y_select[44] = 1'b1;
+                write_enable[10] = 1'b1;
+                write_enable[36] = 1'b1;
+                write_enable[4] = 1'b1;
+                write_source[10][3] = 1'b1;
+                write_source[4][1] = 1'b1;
             end
             6'd11: begin
-                fms_acc_select[0][0] = 1'b1;
-                fms_acc_select[1][23] = 1'b1;
-                fms_acc_select[2][5] = 1'b1;
+                fms_acc_select[0][21] = 1'b1;
+                fms_acc_select[1][53] = 1'b1;
                 fms_negate[0] = 1'b1;
                 fms_negate[1] = 1'b1;
                 fms_negate[2] = 1'b1;
-                fms_x_select[0][43] = 1'b1;
-                fms_x_select[1][27] = 1'b1;
-                fms_x_select[2][42] = 1'b1;
-                fms_y_select[0][35] = 1'b1;
-                fms_y_select[1][7] = 1'b1;
-                fms_y_select[2][35] = 1'b1;
-                multiply_x_select[42] = 1'b1;
-                multiply_y_select[42] = 1'b1;
-                write_enable[1] = 1'b1;
-                write_enable[23] = 1'b1;
-                write_enable[29] = 1'b1;
-                write_enable[2] = 1'b1;
-                write_enable[43] = 1'b1;
-                write_enable[5] = 1'b1;
-                write_source[1][1] = 1'b1;
-                write_source[29][3] = 1'b1;
-                write_source[43][2] = 1'b1;
-                write_source[5][6] = 1'b1;
+                fms_x_direct[0][0] = 1'b1;
+                fms_y_select[0][3] = 1'b1;
+                fms_y_select[1][20] = 1'b1;
+                fms_y_select[2][22] = 1'b1;
+                multiply_x_select[51] = 1'b1;
+                multiply_y_select[51] = 1'b1;
+                write_enable[17] = 1'b1;
+                write_enable[21] = 1'b1;
+                write_enable[38] = 1'b1;
+                write_enable[7] = 1'b1;
+                write_source[17][2] = 1'b1;
+                write_source[38][3] = 1'b1;
             end
             6'd12: begin
-                fms_acc_select[0][45] = 1'b1;
-                fms_acc_select[1][41] = 1'b1;
+                fms_acc_select[0][4] = 1'b1;
+                fms_acc_select[1][10] = 1'b1;
+                fms_acc_select[2][17] = 1'b1;
                 fms_negate[0] = 1'b1;
                 fms_negate[1] = 1'b1;
-                fms_x_select[0][18] = 1'b1;
-                fms_x_select[1][35] = 1'b1;
-                fms_x_select[2][2] = 1'b1;
-                fms_y_select[0][1] = 1'b1;
-                fms_y_select[1][43] = 1'b1;
-                fms_y_select[2][38] = 1'b1;
-                multiply_x_select[30] = 1'b1;
-                multiply_y_select[30] = 1'b1;
-                write_enable[0] = 1'b1;
-                write_enable[14] = 1'b1;
+                fms_x_direct[0][1] = 1'b1;
+                fms_x_direct[1][2] = 1'b1;
+                fms_x_direct[2][0] = 1'b1;
+                fms_x_select[0][49] = 1'b1;
+                fms_x_select[1][44] = 1'b1;
+                fms_x_select[2][38] = 1'b1;
+                fms_y_select[0][44] = 1'b1;
+                fms_y_select[1][51] = 1'b1;
+                fms_y_select[2][49] = 1'b1;
+                write_enable[10] = 1'b1;
+                write_enable[22] = 1'b1;
                 write_enable[39] = 1'b1;
-                write_enable[40] = 1'b1;
-                write_enable[43] = 1'b1;
-                write_enable[45] = 1'b1;
-                write_source[0][6] = 1'b1;
-                write_source[39][1] = 1'b1;
-                write_source[43][0] = 1'b1;
-                write_source[45][2] = 1'b1;
+                write_enable[41] = 1'b1;
+                write_source[10][3] = 1'b1;
+                write_source[22][0] = 1'b1;
             end
             6'd13: begin
-                fms_acc_select[0][10] = 1'b1;
-                fms_acc_select[1][24] = 1'b1;
-                fms_acc_select[2][22] = 1'b1;
+                fms_acc_select[0][21] = 1'b1;
+                fms_acc_select[1][49] = 1'b1;
+                fms_acc_select[2][50] = 1'b1;
                 fms_negate[0] = 1'b1;
                 fms_negate[1] = 1'b1;
                 fms_negate[2] = 1'b1;
-                fms_x_select[0][42] = 1'b1;
-                fms_x_select[1][42] = 1'b1;
-                fms_x_select[2][30] = 1'b1;
-                fms_y_select[0][1] = 1'b1;
-                fms_y_select[1][29] = 1'b1;
-                fms_y_select[2][1] = 1'b1;
-                write_enable[22] = 1'b1;
-                write_enable[31] = 1'b1;
-                write_enable[36] = 1'b1;
-                write_enable[38] = 1'b1;
-                write_source[22][2] = 1'b1;
-                write_source[31][3] = 1'b1;
-                write_source[38][1] = 1'b1;
+                fms_x_select[0][35] = 1'b1;
+                fms_x_select[1][47] = 1'b1;
+                fms_x_select[2][38] = 1'b1;
+                fms_y_select[0][9] = 1'b1;
+                fms_y_select[1][18] = 1'b1;
+                fms_y_select[2][10] = 1'b1;
+                write_enable[17] = 1'b1;
+                write_enable[35] = 1'b1;
+                write_enable[5] = 1'b1;
+                write_enable[6] = 1'b1;
+                write_source[17][5] = 1'b1;
+                write_source[35][0] = 1'b1;
+                write_source[5][3] = 1'b1;
+                write_source[6][6] = 1'b1;
             end
             6'd14: begin
-                fms_acc_select[0][19] = 1'b1;
-                fms_acc_select[1][39] = 1'b1;
-                fms_acc_select[2][45] = 1'b1;
+                fms_acc_select[0][7] = 1'b1;
+                fms_acc_select[1][41] = 1'b1;
+                fms_acc_select[2][5] = 1'b1;
                 fms_negate[0] = 1'b1;
                 fms_negate[1] = 1'b1;
                 fms_negate[2] = 1'b1;
-                fms_x_select[0][33] = 1'b1;
-                fms_x_select[1][9] = 1'b1;
-                fms_x_select[2][29] = 1'b1;
-                fms_y_select[0][4] = 1'b1;
-                fms_y_select[1][44] = 1'b1;
-                fms_y_select[2][30] = 1'b1;
-                recip_select[38] = 1'b1;
+                fms_x_select[0][22] = 1'b1;
+                fms_x_select[1][29] = 1'b1;
+                fms_x_select[2][47] = 1'b1;
+                fms_y_select[0][3] = 1'b1;
+                fms_y_select[1][12] = 1'b1;
+                fms_y_select[2][36] = 1'b1;
+                recip_direct[1] = 1'b1;
                 write_enable[10] = 1'b1;
                 write_enable[29] = 1'b1;
-                write_enable[38] = 1'b1;
-                write_source[10][2] = 1'b1;
-                write_source[29][3] = 1'b1;
-                write_source[38][1] = 1'b1;
+                write_enable[46] = 1'b1;
+                write_source[10][3] = 1'b1;
+                write_source[29][2] = 1'b1;
+                write_source[46][0] = 1'b1;
             end
             6'd15: begin
-                fms_acc_select[0][21] = 1'b1;
-                fms_acc_select[1][23] = 1'b1;
-                fms_acc_select[2][40] = 1'b1;
+                fms_acc_select[0][29] = 1'b1;
+                fms_acc_select[1][39] = 1'b1;
+                fms_acc_select[2][17] = 1'b1;
                 fms_negate[0] = 1'b1;
                 fms_negate[1] = 1'b1;
                 fms_negate[2] = 1'b1;
-                fms_x_select[0][2] = 1'b1;
-                fms_x_select[1][27] = 1'b1;
-                fms_x_select[2][44] = 1'b1;
-                fms_y_select[0][18] = 1'b1;
-                fms_y_select[1][15] = 1'b1;
-                fms_y_select[2][11] = 1'b1;
-                multiply_x_select[38] = 1'b1;
-                multiply_y_select[38] = 1'b1;
-                write_enable[1] = 1'b1;
-                write_enable[44] = 1'b1;
-                write_enable[45] = 1'b1;
-                write_enable[7] = 1'b1;
-                write_source[1][1] = 1'b1;
-                write_source[44][3] = 1'b1;
-                write_source[45][2] = 1'b1;
-                write_source[7][4] = 1'b1;
+                fms_x_select[0][51] = 1'b1;
+                fms_x_select[2][38] = 1'b1;
+                fms_y_select[2][10] = 1'b1;
+                multiply_x_direct[1] = 1'b1;
+                multiply_y_direct[1] = 1'b1;
+                multiply_y_select[49] = 1'b1;
+                write_enable[17] = 1'b1;
+                write_enable[4] = 1'b1;
+                write_source[17][2] = 1'b1;
+                write_source[4][1] = 1'b1;
             end
             6'd16: begin
-                fms_acc_select[0][22] = 1'b1;
-                fms_acc_select[1][5] = 1'b1;
-                fms_acc_select[2][14] = 1'b1;
                 fms_negate[0] = 1'b1;
                 fms_negate[1] = 1'b1;
                 fms_negate[2] = 1'b1;
-                fms_x_select[0][7] = 1'b1;
-                fms_x_select[1][1] = 1'b1;
-                fms_x_select[2][31] = 1'b1;
-                fms_y_select[0][29] = 1'b1;
-                fms_y_select[1][1] = 1'b1;
-                fms_y_select[2][30] = 1'b1;
-                multiply_x_select[38] = 1'b1;
-                multiply_y_select[7] = 1'b1;
-                write_enable[15] = 1'b1;
-                write_enable[20] = 1'b1;
-                write_enable[21] = 1'b1;
-                write_enable[5] = 1'b1;
-                write_source[15][3] = 1'b1;
-                write_source[21][1] = 1'b1;
-                write_source[5][2] = 1'b1;
+                fms_x_direct[1][1] = 1'b1;
+                fms_x_select[1][35] = 1'b1;
+                fms_x_select[2][44] = 1'b1;
+                fms_y_direct[0][4] = 1'b1;
+                fms_y_direct[1][1] = 1'b1;
+                fms_y_select[0][52] = 1'b1;
+                fms_y_select[1][20] = 1'b1;
+                fms_y_select[2][22] = 1'b1;
+                multiply_x_direct[4] = 1'b1;
+                multiply_x_select[52] = 1'b1;
+                multiply_y_select[49] = 1'b1;
+                write_enable[29] = 1'b1;
+                write_enable[35] = 1'b1;
+                write_enable[43] = 1'b1;
+                write_enable[44] = 1'b1;
+                write_source[29][1] = 1'b1;
+                write_source[35][4] = 1'b1;
+                write_source[44][3] = 1'b1;
             end
             6'd17: begin
-                fms_acc_select[2][21] = 1'b1;
+                fms_acc_direct[2][1] = 1'b1;
+                fms_acc_select[0][17] = 1'b1;
+                fms_acc_select[1][50] = 1'b1;
                 fms_negate[2] = 1'b1;
-                fms_x_select[0][7] = 1'b1;
-                fms_x_select[1][35] = 1'b1;
-                fms_x_select[2][2] = 1'b1;
-                fms_y_select[0][20] = 1'b1;
-                fms_y_select[1][43] = 1'b1;
-                fms_y_select[2][42] = 1'b1;
-                multiply_x_select[1] = 1'b1;
-                multiply_y_select[7] = 1'b1;
-                write_enable[19] = 1'b1;
-                write_enable[21] = 1'b1;
-                write_enable[42] = 1'b1;
-                write_enable[9] = 1'b1;
-                write_source[19][3] = 1'b1;
-                write_source[21][1] = 1'b1;
-                write_source[42][2] = 1'b1;
+                fms_x_direct[0][0] = 1'b1;
+                fms_x_select[1][44] = 1'b1;
+                fms_x_select[2][9] = 1'b1;
+                fms_y_select[0][29] = 1'b1;
+                fms_y_select[2][12] = 1'b1;
+                multiply_x_select[44] = 1'b1;
+                multiply_y_select[44] = 1'b1;
+                write_enable[10] = 1'b1;
+                write_source[10][3] = 1'b1;
             end
             6'd18: begin
-                fms_acc_select[0][10] = 1'b1;
-                fms_acc_select[1][5] = 1'b1;
-                fms_acc_select[2][42] = 1'b1;
+                fms_acc_direct[2][2] = 1'b1;
+                fms_acc_select[0][43] = 1'b1;
+                fms_acc_select[1][10] = 1'b1;
+                fms_acc_select[2][6] = 1'b1;
                 fms_negate[0] = 1'b1;
                 fms_negate[1] = 1'b1;
                 fms_negate[2] = 1'b1;
-                fms_x_select[0][9] = 1'b1;
-                fms_x_select[1][9] = 1'b1;
-                fms_x_select[2][33] = 1'b1;
-                fms_y_select[0][1] = 1'b1;
-                fms_y_select[1][44] = 1'b1;
-                fms_y_select[2][27] = 1'b1;
-                multiply_x_select[44] = 1'b1;
-                multiply_y_select[44] = 1'b1;
-                write_enable[31] = 1'b1;
-                write_enable[41] = 1'b1;
-                write_enable[42] = 1'b1;
-                write_enable[43] = 1'b1;
-                write_source[31][2] = 1'b1;
-                write_source[41][3] = 1'b1;
-                write_source[42][1] = 1'b1;
-                write_source[43][0] = 1'b1;
+                fms_x_direct[0][0] = 1'b1;
+                fms_x_select[0][4] = 1'b1;
+                fms_x_select[1][44] = 1'b1;
+                fms_x_select[2][35] = 1'b1;
+                fms_y_direct[1][0] = 1'b1;
+                write_enable[34] = 1'b1;
+                write_enable[4] = 1'b1;
+                write_source[4][1] = 1'b1;
             end
             6'd19: begin
-                fms_acc_select[0][45] = 1'b1;
-                fms_acc_select[1][15] = 1'b1;
-                fms_acc_select[2][0] = 1'b1;
+                fms_acc_select[0][4] = 1'b1;
+                fms_acc_select[1][51] = 1'b1;
                 fms_negate[0] = 1'b1;
                 fms_negate[1] = 1'b1;
                 fms_negate[2] = 1'b1;
-                fms_x_select[0][42] = 1'b1;
-                fms_x_select[1][43] = 1'b1;
-                fms_x_select[2][31] = 1'b1;
-                fms_y_select[0][38] = 1'b1;
-                fms_y_select[1][44] = 1'b1;
-                fms_y_select[2][7] = 1'b1;
+                fms_x_select[0][46] = 1'b1;
+                fms_x_select[1][29] = 1'b1;
+                fms_x_select[2][38] = 1'b1;
+                fms_y_direct[0][1] = 1'b1;
+                fms_y_direct[1][0] = 1'b1;
+                fms_y_direct[2][2] = 1'b1;
+                fms_y_select[0][20] = 1'b1;
+                fms_y_select[1][49] = 1'b1;
+                fms_y_select[2][22] = 1'b1;
                 write_enable[22] = 1'b1;
-                write_enable[24] = 1'b1;
-                write_enable[27] = 1'b1;
-                write_enable[45] = 1'b1;
-                write_source[22][2] = 1'b1;
-                write_source[27][0] = 1'b1;
-                write_source[45][1] = 1'b1;
+                write_source[22][1] = 1'b1;
             end
             6'd20: begin
-                fms_acc_select[0][21] = 1'b1;
-                fms_acc_select[1][41] = 1'b1;
-                fms_acc_select[2][22] = 1'b1;
+                fms_acc_direct[2][2] = 1'b1;
+                fms_acc_select[0][34] = 1'b1;
+                fms_acc_select[1][51] = 1'b1;
                 fms_negate[0] = 1'b1;
                 fms_negate[1] = 1'b1;
                 fms_negate[2] = 1'b1;
-                fms_x_select[0][36] = 1'b1;
-                fms_x_select[1][42] = 1'b1;
-                fms_x_select[2][30] = 1'b1;
-                fms_y_select[0][35] = 1'b1;
-                fms_y_select[1][1] = 1'b1;
-                fms_y_select[2][2] = 1'b1;
-                recip_select[45] = 1'b1;
+                recip_direct[1] = 1'b1;
                 write_enable[18] = 1'b1;
-                write_enable[1] = 1'b1;
-                write_enable[45] = 1'b1;
-                write_source[18][2] = 1'b1;
-                write_source[1][1] = 1'b1;
-                write_source[45][3] = 1'b1;
             end
             6'd21: begin
-                fms_acc_select[0][19] = 1'b1;
-                fms_acc_select[1][24] = 1'b1;
-                fms_acc_select[2][45] = 1'b1;
+                fms_acc_direct[2][3] = 1'b1;
                 fms_negate[0] = 1'b1;
                 fms_negate[1] = 1'b1;
                 fms_negate[2] = 1'b1;
-                fms_x_select[0][18] = 1'b1;
-                fms_y_select[0][18] = 1'b1;
-                multiply_x_select[1] = 1'b1;
-                multiply_y_select[1] = 1'b1;
-                write_enable[10] = 1'b1;
-                write_enable[19] = 1'b1;
+                fms_x_direct[0][2] = 1'b1;
+                fms_x_select[1][35] = 1'b1;
+                fms_x_select[2][44] = 1'b1;
+                fms_y_direct[0][2] = 1'b1;
+                fms_y_select[1][18] = 1'b1;
+                fms_y_select[2][22] = 1'b1;
+                multiply_x_direct[1] = 1'b1;
+                multiply_y_direct[1] = 1'b1;
+                multiply_y_select[49] = 1'b1;
                 write_enable[22] = 1'b1;
-                write_enable[30] = 1'b1;
-                write_source[10][1] = 1'b1;
-                write_source[19][3] = 1'b1;
-                write_source[22][2] = 1'b1;
-                write_source[30][4] = 1'b1;
+                write_enable[38] = 1'b1;
+                write_source[22][1] = 1'b1;
+                write_source[38][2] = 1'b1;
             end
             6'd22: begin
-                fms_x_select[0][10] = 1'b1;
-                fms_x_select[1][27] = 1'b1;
-                fms_x_select[2][42] = 1'b1;
-                fms_y_select[0][30] = 1'b1;
-                fms_y_select[1][7] = 1'b1;
-                fms_y_select[2][44] = 1'b1;
-                multiply_x_select[1] = 1'b1;
-                multiply_y_select[30] = 1'b1;
-                write_enable[39] = 1'b1;
-                write_enable[40] = 1'b1;
+                fms_x_direct[0][4] = 1'b1;
+                fms_y_direct[0][1] = 1'b1;
+                fms_y_select[0][52] = 1'b1;
+                multiply_x_direct[4] = 1'b1;
+                multiply_x_select[52] = 1'b1;
+                multiply_y_select[38] = 1'b1;
+                write_enable[34] = 1'b1;
+                write_enable[35] = 1'b1;
                 write_enable[43] = 1'b1;
-                write_enable[47] = 1'b1;
-                write_source[39][1] = 1'b1;
-                write_source[43][0] = 1'b1;
-                write_source[47][2] = 1'b1;
+                write_source[35][4] = 1'b1;
             end
             6'd23: begin
-                fms_acc_select[1][39] = 1'b1;
-                fms_acc_select[2][40] = 1'b1;
+                fms_acc_direct[1][1] = 1'b1;
+                fms_acc_direct[2][3] = 1'b1;
+                fms_acc_select[0][34] = 1'b1;
                 fms_negate[1] = 1'b1;
                 fms_negate[2] = 1'b1;
-                fms_x_select[0][43] = 1'b1;
-                fms_y_select[0][30] = 1'b1;
-                multiply_x_select[18] = 1'b1;
-                multiply_y_select[30] = 1'b1;
-                write_enable[36] = 1'b1;
-                write_enable[42] = 1'b1;
-                write_source[42][1] = 1'b1;
+                fms_x_direct[0][0] = 1'b1;
+                fms_x_select[0][38] = 1'b1;
+                fms_x_select[1][35] = 1'b1;
+                write_enable[29] = 1'b1;
+                write_source[29][2] = 1'b1;
             end
             6'd24: begin
-                fms_acc_select[0][19] = 1'b1;
+                fms_acc_select[0][43] = 1'b1;
                 fms_negate[0] = 1'b1;
-                fms_x_select[0][36] = 1'b1;
-                fms_x_select[1][30] = 1'b1;
-                fms_y_select[0][18] = 1'b1;
-                fms_y_select[1][42] = 1'b1;
-                write_enable[10] = 1'b1;
+                fms_x_select[0][22] = 1'b1;
+                fms_x_select[1][38] = 1'b1;
+                fms_y_direct[0][0] = 1'b1;
+                fms_y_direct[1][1] = 1'b1;
                 write_enable[20] = 1'b1;
-                write_enable[41] = 1'b1;
-                write_enable[5] = 1'b1;
-                write_source[10][1] = 1'b1;
-                write_source[41][3] = 1'b1;
-                write_source[5][2] = 1'b1;
+                write_source[20][0] = 1'b1;
             end
             6'd25: begin
-                fms_acc_select[0][22] = 1'b1;
-                fms_acc_select[1][5] = 1'b1;
+                fms_acc_direct[1][2] = 1'b1;
+                fms_acc_select[0][29] = 1'b1;
+                fms_acc_select[1][51] = 1'b1;
                 fms_negate[0] = 1'b1;
                 fms_negate[1] = 1'b1;
-                fms_x_select[0][10] = 1'b1;
-                fms_x_select[1][18] = 1'b1;
-                fms_y_select[0][1] = 1'b1;
-                fms_y_select[1][10] = 1'b1;
-                write_enable[1] = 1'b1;
-                write_enable[38] = 1'b1;
-                write_enable[45] = 1'b1;
-                write_source[1][6] = 1'b1;
-                write_source[38][5] = 1'b1;
-                write_source[45][1] = 1'b1;
+                fms_y_direct[0][1] = 1'b1;
+                fms_y_direct[1][1] = 1'b1;
+                write_enable[21] = 1'b1;
+                write_enable[36] = 1'b1;
             end
             6'd26: begin
-                fms_acc_select[0][47] = 1'b1;
-                fms_acc_select[1][41] = 1'b1;
                 fms_negate[0] = 1'b1;
                 fms_negate[1] = 1'b1;
-                multiply_x_select[38] = 1'b1;
-                multiply_y_select[38] = 1'b1;
-                recip_select[1] = 1'b1;
-                write_enable[0] = 1'b1;
-                write_enable[1] = 1'b1;
-                write_enable[21] = 1'b1;
+                multiply_x_direct[5] = 1'b1;
+                multiply_y_direct[5] = 1'b1;
+                recip_direct[6] = 1'b1;
+                recip_select[49] = 1'b1;
                 write_enable[44] = 1'b1;
-                write_source[0][2] = 1'b1;
-                write_source[1][1] = 1'b1;
-                write_source[21][5] = 1'b1;
-                write_source[44][6] = 1'b1;
+                write_source[44][5] = 1'b1;
             end
             6'd27: begin
-                fms_x_select[0][44] = 1'b1;
-                fms_y_select[0][44] = 1'b1;
-                multiply_x_select[1] = 1'b1;
-                multiply_y_select[1] = 1'b1;
-                recip_select[45] = 1'b1;
-                write_enable[22] = 1'b1;
-                write_enable[23] = 1'b1;
-                write_enable[27] = 1'b1;
-                write_enable[30] = 1'b1;
-                write_enable[42] = 1'b1;
-                write_enable[7] = 1'b1;
-                write_source[22][2] = 1'b1;
-                write_source[27][0] = 1'b1;
-                write_source[30][4] = 1'b1;
-                write_source[42][1] = 1'b1;
-                write_source[7][6] = 1'b1;
+                fms_x_direct[0][6] = 1'b1;
+                fms_y_direct[0][6] = 1'b1;
+                fms_y_select[1][54] = 1'b1;
+                multiply_x_direct[1] = 1'b1;
+                multiply_y_direct[1] = 1'b1;
+                multiply_y_select[44] = 1'b1;
+                write_enable[41] = 1'b1;
+                write_enable[43] = 1'b1;
+                write_enable[4] = 1'b1;
+                write_enable[9] = 1'b1;
+                write_source[4][1] = 1'b1;
             end
             6'd28: begin
-                fms_x_select[0][27] = 1'b1;
-                fms_x_select[1][30] = 1'b1;
-                fms_x_select[2][7] = 1'b1;
-                fms_y_select[0][30] = 1'b1;
-                fms_y_select[1][44] = 1'b1;
-                fms_y_select[2][7] = 1'b1;
-                multiply_x_select[38] = 1'b1;
-                multiply_y_select[30] = 1'b1;
-                write_enable[18] = 1'b1;
-                write_enable[33] = 1'b1;
-                write_enable[43] = 1'b1;
-                write_enable[4] = 1'b1;
-                write_source[18][0] = 1'b1;
-                write_source[43][5] = 1'b1;
-                write_source[4][4] = 1'b1;
+                fms_acc_select[0][41] = 1'b1;
+                fms_x_direct[0][4] = 1'b1;
+                fms_x_direct[1][4] = 1'b1;
+                fms_x_direct[2][6] = 1'b1;
+                fms_x_select[1][52] = 1'b1;
+                fms_y_direct[0][0] = 1'b1;
+                fms_y_direct[2][6] = 1'b1;
+                fms_y_select[2][4] = 1'b1;
+                multiply_x_direct[4] = 1'b1;
+                multiply_y_select[49] = 1'b1;
+                write_enable[17] = 1'b1;
+                write_enable[38] = 1'b1;
+                write_enable[41] = 1'b1;
+                write_enable[47] = 1'b1;
+                write_source[17][2] = 1'b1;
+                write_source[38][6] = 1'b1;
             end
             6'd29: begin
-                fms_acc_select[0][21] = 1'b1;
+                fms_acc_select[0][43] = 1'b1;
                 fms_negate[0] = 1'b1;
-                fms_x_select[0][18] = 1'b1;
-                fms_x_select[1][30] = 1'b1;
-                fms_x_select[2][4] = 1'b1;
-                fms_y_select[0][4] = 1'b1;
-                fms_y_select[1][43] = 1'b1;
-                fms_y_select[2][1] = 1'b1;
-                multiply_x_select[4] = 1'b1;
-                multiply_y_select[42] = 1'b1;
-                write_enable[21] = 1'b1;
+                fms_x_direct[0][0] = 1'b1;
+                fms_x_direct[2][4] = 1'b1;
+                fms_x_select[1][38] = 1'b1;
+                fms_y_direct[0][4] = 1'b1;
+                fms_y_direct[1][5] = 1'b1;
+                fms_y_select[0][9] = 1'b1;
+                fms_y_select[2][47] = 1'b1;
+                multiply_x_direct[4] = 1'b1;
+                multiply_x_select[38] = 1'b1;
+                multiply_y_select[47] = 1'b1;
                 write_enable[39] = 1'b1;
-                write_enable[42] = 1'b1;
-                write_enable[9] = 1'b1;
-                write_source[21][5] = 1'b1;
-                write_source[39][6] = 1'b1;
-                write_source[42][1] = 1'b1;
             end
             6'd30: begin
-                fms_acc_select[0][0] = 1'b1;
+                fms_acc_select[0][41] = 1'b1;
+                fms_acc_select[1][39] = 1'b1;
+                fms_acc_select[2][53] = 1'b1;
                 fms_negate[0] = 1'b1;
-                fms_x_select[0][9] = 1'b1;
-                fms_x_select[1][9] = 1'b1;
-                fms_x_select[2][42] = 1'b1;
-                fms_y_select[0][44] = 1'b1;
-                fms_y_select[1][7] = 1'b1;
-                fms_y_select[2][30] = 1'b1;
-                multiply_x_select[30] = 1'b1;
-                multiply_y_select[7] = 1'b1;
-                write_enable[18] = 1'b1;
-                write_enable[27] = 1'b1;
-                write_enable[31] = 1'b1;
-                write_enable[41] = 1'b1;
-                write_enable[45] = 1'b1;
-                write_enable[5] = 1'b1;
-                write_source[18][2] = 1'b1;
-                write_source[27][0] = 1'b1;
-                write_source[31][3] = 1'b1;
-                write_source[41][5] = 1'b1;
-                write_source[45][1] = 1'b1;
-                write_source[5][6] = 1'b1;
+                fms_x_direct[0][0] = 1'b1;
+                fms_x_direct[2][1] = 1'b1;
+                fms_x_select[0][4] = 1'b1;
+                fms_x_select[1][38] = 1'b1;
+                fms_x_select[2][47] = 1'b1;
+                fms_y_direct[1][0] = 1'b1;
+                multiply_x_select[39] = 1'b1;
+                multiply_y_select[47] = 1'b1;
+                write_enable[35] = 1'b1;
+                write_enable[6] = 1'b1;
+                write_source[35][0] = 1'b1;
+                write_source[6][6] = 1'b1;
             end
             6'd31: begin
-                fms_acc_select[0][23] = 1'b1;
-                fms_acc_select[1][33] = 1'b1;
-                fms_acc_select[2][21] = 1'b1;
+                fms_acc_select[0][17] = 1'b1;
+                fms_acc_select[1][6] = 1'b1;
+                fms_acc_select[2][54] = 1'b1;
                 fms_negate[0] = 1'b1;
                 fms_negate[1] = 1'b1;
                 fms_negate[2] = 1'b1;
-                fms_x_select[0][27] = 1'b1;
-                fms_x_select[1][7] = 1'b1;
-                fms_x_select[2][31] = 1'b1;
-                fms_y_select[0][1] = 1'b1;
-                fms_y_select[1][18] = 1'b1;
-                fms_y_select[2][30] = 1'b1;
-                multiply_x_select[33] = 1'b1;
-                multiply_y_select[30] = 1'b1;
-                recip_select[45] = 1'b1;
-                write_enable[15] = 1'b1;
-                write_enable[1] = 1'b1;
-                write_enable[29] = 1'b1;
-                write_enable[35] = 1'b1;
-                write_enable[42] = 1'b1;
-                write_enable[47] = 1'b1;
-                write_source[15][6] = 1'b1;
-                write_source[1][1] = 1'b1;
-                write_source[29][3] = 1'b1;
-                write_source[35][0] = 1'b1;
-                write_source[42][5] = 1'b1;
-                write_source[47][2] = 1'b1;
+                fms_x_select[1][35] = 1'b1;
+                fms_x_select[2][39] = 1'b1;
+                fms_y_direct[0][0] = 1'b1;
+                fms_y_direct[1][2] = 1'b1;
+                fms_y_direct[2][3] = 1'b1;
+                fms_y_select[0][44] = 1'b1;
+                fms_y_select[1][39] = 1'b1;
+                fms_y_select[2][50] = 1'b1;
+                multiply_x_select[39] = 1'b1;
+                multiply_y_select[39] = 1'b1;
+                recip_direct[1] = 1'b1;
+                write_enable[10] = 1'b1;
+                write_enable[17] = 1'b1;
+                write_enable[3] = 1'b1;
+                write_source[10][0] = 1'b1;
+                write_source[17][5] = 1'b1;
             end
             6'd32: begin
-                fms_acc_select[0][22] = 1'b1;
-                fms_acc_select[1][39] = 1'b1;
-                fms_acc_select[2][5] = 1'b1;
+                fms_acc_select[0][17] = 1'b1;
+                fms_acc_select[1][6] = 1'b1;
+                fms_acc_select[2][53] = 1'b1;
                 fms_negate[0] = 1'b1;
                 fms_negate[1] = 1'b1;
                 fms_negate[2] = 1'b1;
-                fms_x_select[0][38] = 1'b1;
-                fms_x_select[1][9] = 1'b1;
-                fms_x_select[2][33] = 1'b1;
-                fms_y_select[0][47] = 1'b1;
-                fms_y_select[1][33] = 1'b1;
-                fms_y_select[2][18] = 1'b1;
-                multiply_x_select[33] = 1'b1;
-                multiply_y_select[33] = 1'b1;
-                recip_select[1] = 1'b1;
-                write_enable[14] = 1'b1;
-                write_enable[21] = 1'b1;
-                write_enable[22] = 1'b1;
-                write_enable[2] = 1'b1;
-                write_enable[38] = 1'b1;
-                write_enable[43] = 1'b1;
+                fms_x_direct[0][2] = 1'b1;
+                fms_x_select[2][9] = 1'b1;
+                fms_y_select[2][50] = 1'b1;
+                recip_direct[1] = 1'b1;
+                write_enable[12] = 1'b1;
+                write_enable[44] = 1'b1;
                 write_enable[4] = 1'b1;
-                write_source[21][6] = 1'b1;
-                write_source[22][3] = 1'b1;
-                write_source[38][1] = 1'b1;
-                write_source[43][2] = 1'b1;
-                write_source[4][4] = 1'b1;
+                write_enable[9] = 1'b1;
+                write_source[44][3] = 1'b1;
+                write_source[4][2] = 1'b1;
             end
             6'd33: begin
-                fms_acc_select[0][41] = 1'b1;
-                fms_acc_select[1][39] = 1'b1;
-                fms_acc_select[2][42] = 1'b1;
+                fms_acc_select[2][53] = 1'b1;
                 fms_negate[0] = 1'b1;
                 fms_negate[1] = 1'b1;
                 fms_negate[2] = 1'b1;
-                fms_x_select[0][38] = 1'b1;
-                fms_x_select[1][43] = 1'b1;
-                fms_x_select[2][44] = 1'b1;
-                fms_y_select[0][4] = 1'b1;
-                fms_y_select[1][43] = 1'b1;
-                fms_y_select[2][47] = 1'b1;
-                multiply_x_select[38] = 1'b1;
-                multiply_y_select[38] = 1'b1;
-                write_enable[0] = 1'b1;
-                write_enable[11] = 1'b1;
-                write_enable[1] = 1'b1;
-                write_enable[23] = 1'b1;
-                write_enable[40] = 1'b1;
-                write_enable[44] = 1'b1;
-                write_enable[45] = 1'b1;
-                write_source[0][6] = 1'b1;
-                write_source[1][1] = 1'b1;
-                write_source[44][4] = 1'b1;
-                write_source[45][2] = 1'b1;
+                fms_x_direct[0][1] = 1'b1;
+                fms_x_direct[1][2] = 1'b1;
+                fms_x_select[0][50] = 1'b1;
+                fms_x_select[1][35] = 1'b1;
+                fms_x_select[2][39] = 1'b1;
+                fms_y_direct[0][4] = 1'b1;
+                fms_y_direct[1][2] = 1'b1;
+                fms_y_select[0][52] = 1'b1;
+                fms_y_select[1][9] = 1'b1;
+                fms_y_select[2][12] = 1'b1;
+                multiply_x_direct[1] = 1'b1;
+                multiply_y_direct[1] = 1'b1;
+                write_enable[22] = 1'b1;
+                write_enable[29] = 1'b1;
+                write_enable[34] = 1'b1;
+                write_enable[35] = 1'b1;
+                write_enable[46] = 1'b1;
+                write_enable[6] = 1'b1;
+                write_source[22][0] = 1'b1;
+                write_source[29][2] = 1'b1;
+                write_source[35][4] = 1'b1;
+                write_source[46][1] = 1'b1;
+                write_source[6][6] = 1'b1;
             end
             6'd34: begin
-                fms_acc_select[2][14] = 1'b1;
+                fms_acc_select[1][6] = 1'b1;
+                fms_acc_select[2][6] = 1'b1;
                 fms_negate[2] = 1'b1;
-                fms_x_select[0][43] = 1'b1;
-                fms_x_select[1][9] = 1'b1;
-                fms_x_select[2][33] = 1'b1;
-                fms_y_select[0][4] = 1'b1;
-                fms_y_select[1][15] = 1'b1;
-                fms_y_select[2][35] = 1'b1;
-                multiply_x_select[1] = 1'b1;
-                multiply_y_select[44] = 1'b1;
-                write_enable[14] = 1'b1;
-                write_enable[1] = 1'b1;
-                write_enable[24] = 1'b1;
-                write_enable[42] = 1'b1;
+                fms_x_select[0][35] = 1'b1;
+                fms_x_select[1][3] = 1'b1;
+                fms_x_select[2][9] = 1'b1;
+                fms_y_select[1][9] = 1'b1;
+                fms_y_select[2][12] = 1'b1;
+                multiply_x_direct[4] = 1'b1;
+                multiply_y_direct[1] = 1'b1;
+                multiply_y_select[35] = 1'b1;
+                write_enable[12] = 1'b1;
+                write_enable[41] = 1'b1;
+                write_enable[43] = 1'b1;
                 write_enable[5] = 1'b1;
-                write_enable[9] = 1'b1;
-                write_source[1][1] = 1'b1;
-                write_source[42][2] = 1'b1;
+                write_enable[6] = 1'b1;
                 write_source[5][6] = 1'b1;
+                write_source[6][3] = 1'b1;
             end
             6'd35: begin
-                beta_source[0][0] = 1'b1;
-                fms_acc_select[1][21] = 1'b1;
-                fms_acc_select[2][21] = 1'b1;
+                fms_acc_select[0][34] = 1'b1;
+                fms_acc_select[1][41] = 1'b1;
+                fms_acc_select[2][5] = 1'b1;
                 fms_negate[1] = 1'b1;
                 fms_negate[2] = 1'b1;
-                fms_x_select[0][9] = 1'b1;
-                fms_x_select[1][18] = 1'b1;
-                fms_x_select[2][15] = 1'b1;
-                fms_y_select[0][4] = 1'b1;
-                fms_y_select[1][15] = 1'b1;
-                fms_y_select[2][35] = 1'b1;
-                multiply_x_select[4] = 1'b1;
-                multiply_y_select[1] = 1'b1;
-                write_enable[19] = 1'b1;
-                write_enable[1] = 1'b1;
-                write_enable[21] = 1'b1;
-                write_enable[39] = 1'b1;
+                fms_x_select[1][44] = 1'b1;
+                fms_x_select[2][35] = 1'b1;
+                fms_y_direct[0][0] = 1'b1;
+                fms_y_select[0][29] = 1'b1;
+                multiply_x_direct[1] = 1'b1;
+                multiply_x_select[50] = 1'b1;
+                multiply_y_select[50] = 1'b1;
+                write_enable[17] = 1'b1;
+                write_enable[3] = 1'b1;
                 write_enable[44] = 1'b1;
-                write_enable[9] = 1'b1;
-                write_source[19][3] = 1'b1;
-                write_source[1][1] = 1'b1;
-                write_source[21][5] = 1'b1;
-                write_source[39][6] = 1'b1;
-                write_source[44][2] = 1'b1;
+                write_enable[5] = 1'b1;
+                write_source[17][5] = 1'b1;
+                write_source[44][3] = 1'b1;
+                write_source[5][6] = 1'b1;
             end
             6'd36: begin
-                fms_acc_select[0][22] = 1'b1;
-                fms_acc_select[1][23] = 1'b1;
-                fms_acc_select[2][0] = 1'b1;
+                beta_source[0][0] = 1'b1;
+                fms_acc_select[0][43] = 1'b1;
+                fms_acc_select[1][10] = 1'b1;
+                fms_acc_select[2][6] = 1'b1;
                 fms_negate[0] = 1'b1;
                 fms_negate[1] = 1'b1;
                 fms_negate[2] = 1'b1;
-                fms_x_select[0][43] = 1'b1;
-                fms_x_select[1][9] = 1'b1;
-                fms_x_select[2][4] = 1'b1;
-                fms_y_select[0][1] = 1'b1;
-                fms_y_select[1][29] = 1'b1;
-                fms_y_select[2][44] = 1'b1;
-                multiply_x_select[42] = 1'b1;
-                multiply_y_select[42] = 1'b1;
-                write_enable[0] = 1'b1;
-                write_enable[23] = 1'b1;
-                write_enable[29] = 1'b1;
-                write_enable[35] = 1'b1;
+                fms_x_direct[0][1] = 1'b1;
+                fms_x_select[0][46] = 1'b1;
+                fms_x_select[1][3] = 1'b1;
+                fms_x_select[2][38] = 1'b1;
+                fms_y_direct[1][0] = 1'b1;
+                fms_y_direct[2][2] = 1'b1;
+                fms_y_select[1][49] = 1'b1;
+                fms_y_select[2][4] = 1'b1;
+                multiply_x_select[3] = 1'b1;
+                multiply_y_select[35] = 1'b1;
+                write_enable[34] = 1'b1;
+                write_enable[38] = 1'b1;
                 write_enable[41] = 1'b1;
-                write_enable[44] = 1'b1;
-                write_source[0][6] = 1'b1;
-                write_source[29][1] = 1'b1;
-                write_source[35][0] = 1'b1;
-                write_source[41][3] = 1'b1;
-                write_source[44][2] = 1'b1;
+                write_enable[46] = 1'b1;
+                write_enable[6] = 1'b1;
+                write_source[38][1] = 1'b1;
+                write_source[46][0] = 1'b1;
+                write_source[6][6] = 1'b1;
             end
             6'd37: begin
-                fms_acc_select[0][45] = 1'b1;
-                fms_acc_select[1][27] = 1'b1;
-                fms_acc_select[2][40] = 1'b1;
+                fms_acc_select[0][34] = 1'b1;
+                fms_acc_select[1][44] = 1'b1;
+                fms_acc_select[2][17] = 1'b1;
                 fms_negate[0] = 1'b1;
                 fms_negate[1] = 1'b1;
                 fms_negate[2] = 1'b1;
-                fms_x_select[0][38] = 1'b1;
-                fms_x_select[1][1] = 1'b1;
-                fms_x_select[2][7] = 1'b1;
-                fms_y_select[0][35] = 1'b1;
-                fms_y_select[1][42] = 1'b1;
-                fms_y_select[2][47] = 1'b1;
-                multiply_x_select[4] = 1'b1;
-                multiply_y_select[42] = 1'b1;
-                write_enable[27] = 1'b1;
-                write_enable[31] = 1'b1;
-                write_enable[40] = 1'b1;
-                write_enable[45] = 1'b1;
-                write_source[27][0] = 1'b1;
-                write_source[31][2] = 1'b1;
-                write_source[45][1] = 1'b1;
+                fms_x_select[0][49] = 1'b1;
+                fms_x_select[1][38] = 1'b1;
+                fms_x_select[2][9] = 1'b1;
+                fms_y_direct[0][0] = 1'b1;
+                fms_y_select[0][3] = 1'b1;
+                fms_y_select[1][50] = 1'b1;
+                fms_y_select[2][22] = 1'b1;
+                multiply_x_select[9] = 1'b1;
+                multiply_y_select[9] = 1'b1;
+                write_enable[17] = 1'b1;
+                write_enable[18] = 1'b1;
+                write_enable[22] = 1'b1;
+                write_enable[34] = 1'b1;
+                write_enable[38] = 1'b1;
+                write_enable[7] = 1'b1;
+                write_source[17][5] = 1'b1;
+                write_source[22][1] = 1'b1;
+                write_source[38][2] = 1'b1;
             end
             6'd38: begin
-                beta_source[2][2] = 1'b1;
-                fms_acc_select[0][19] = 1'b1;
-                fms_acc_select[1][24] = 1'b1;
-                fms_acc_select[2][14] = 1'b1;
+                fms_acc_select[0][34] = 1'b1;
+                fms_acc_select[1][50] = 1'b1;
+                fms_acc_select[2][5] = 1'b1;
                 fms_negate[0] = 1'b1;
                 fms_negate[1] = 1'b1;
                 fms_negate[2] = 1'b1;
-                fms_x_select[0][42] = 1'b1;
-                fms_x_select[1][1] = 1'b1;
-                fms_x_select[2][15] = 1'b1;
-                fms_y_select[0][29] = 1'b1;
-                fms_y_select[1][44] = 1'b1;
-                fms_y_select[2][2] = 1'b1;
-                multiply_x_select[15] = 1'b1;
-                multiply_y_select[15] = 1'b1;
-                recip_select[45] = 1'b1;
-                write_enable[18] = 1'b1;
-                write_enable[24] = 1'b1;
-                write_enable[2] = 1'b1;
-                write_enable[38] = 1'b1;
-                write_source[18][2] = 1'b1;
-                write_source[38][1] = 1'b1;
+                fms_x_select[1][47] = 1'b1;
+                fms_x_select[2][38] = 1'b1;
+                fms_y_select[0][20] = 1'b1;
+                fms_y_select[1][12] = 1'b1;
+                fms_y_select[2][22] = 1'b1;
+                recip_direct[1] = 1'b1;
+                write_enable[10] = 1'b1;
+                write_enable[5] = 1'b1;
+                write_source[10][0] = 1'b1;
+                write_source[5][3] = 1'b1;
             end
             6'd39: begin
-                fms_acc_select[0][41] = 1'b1;
-                fms_acc_select[1][31] = 1'b1;
+                beta_source[2][2] = 1'b1;
+                fms_acc_select[0][21] = 1'b1;
+                fms_acc_select[1][41] = 1'b1;
                 fms_acc_select[2][5] = 1'b1;
                 fms_negate[0] = 1'b1;
                 fms_negate[1] = 1'b1;
                 fms_negate[2] = 1'b1;
-                fms_x_select[0][36] = 1'b1;
-                fms_x_select[1][30] = 1'b1;
-                fms_x_select[2][29] = 1'b1;
-                fms_y_select[0][18] = 1'b1;
-                fms_y_select[1][11] = 1'b1;
-                fms_y_select[2][44] = 1'b1;
-                multiply_x_select[38] = 1'b1;
-                multiply_y_select[38] = 1'b1;
-                write_enable[18] = 1'b1;
-                write_enable[29] = 1'b1;
-                write_enable[31] = 1'b1;
-                write_enable[36] = 1'b1;
-                write_enable[7] = 1'b1;
-                write_source[18][2] = 1'b1;
-                write_source[29][1] = 1'b1;
-                write_source[31][3] = 1'b1;
-                write_source[7][4] = 1'b1;
+                fms_x_direct[0][2] = 1'b1;
+                fms_x_select[1][29] = 1'b1;
+                fms_y_select[1][18] = 1'b1;
+                multiply_x_direct[1] = 1'b1;
+                multiply_y_direct[1] = 1'b1;
+                multiply_y_select[49] = 1'b1;
+                write_enable[12] = 1'b1;
+                write_enable[22] = 1'b1;
+                write_enable[44] = 1'b1;
+                write_source[22][1] = 1'b1;
+                write_source[44][3] = 1'b1;
             end
             6'd40: begin
-                fms_acc_select[0][10] = 1'b1;
-                fms_acc_select[1][21] = 1'b1;
-                fms_acc_select[2][40] = 1'b1;
+                fms_acc_select[1][51] = 1'b1;
                 fms_negate[0] = 1'b1;
                 fms_negate[1] = 1'b1;
                 fms_negate[2] = 1'b1;
-                fms_x_select[0][7] = 1'b1;
-                fms_x_select[1][35] = 1'b1;
-                fms_x_select[2][18] = 1'b1;
-                fms_y_select[0][29] = 1'b1;
-                fms_y_select[1][43] = 1'b1;
-                fms_y_select[2][18] = 1'b1;
-                multiply_x_select[38] = 1'b1;
-                multiply_y_select[7] = 1'b1;
-                write_enable[10] = 1'b1;
-                write_enable[1] = 1'b1;
-                write_enable[43] = 1'b1;
-                write_enable[45] = 1'b1;
-                write_source[10][1] = 1'b1;
-                write_source[1][2] = 1'b1;
-                write_source[43][0] = 1'b1;
-                write_source[45][3] = 1'b1;
+                fms_x_direct[0][1] = 1'b1;
+                fms_x_direct[2][2] = 1'b1;
+                fms_x_select[0][46] = 1'b1;
+                fms_x_select[1][52] = 1'b1;
+                fms_x_select[2][38] = 1'b1;
+                fms_y_direct[0][4] = 1'b1;
+                fms_y_direct[2][2] = 1'b1;
+                fms_y_select[0][36] = 1'b1;
+                fms_y_select[2][12] = 1'b1;
+                multiply_x_direct[4] = 1'b1;
+                multiply_x_select[52] = 1'b1;
+                multiply_y_select[50] = 1'b1;
+                write_enable[20] = 1'b1;
+                write_enable[29] = 1'b1;
+                write_enable[36] = 1'b1;
+                write_source[20][4] = 1'b1;
+                write_source[29][2] = 1'b1;
             end
             6'd41: begin
-                fms_acc_select[1][31] = 1'b1;
+                fms_acc_select[1][44] = 1'b1;
+                fms_acc_select[2][51] = 1'b1;
                 fms_negate[1] = 1'b1;
-                fms_x_select[0][9] = 1'b1;
-                fms_x_select[1][7] = 1'b1;
-                fms_x_select[2][44] = 1'b1;
-                fms_y_select[0][20] = 1'b1;
-                fms_y_select[1][43] = 1'b1;
-                fms_y_select[2][2] = 1'b1;
-                multiply_x_select[18] = 1'b1;
-                multiply_y_select[7] = 1'b1;
-                write_enable[19] = 1'b1;
-                write_enable[22] = 1'b1;
-                write_enable[41] = 1'b1;
-                write_enable[9] = 1'b1;
-                write_source[19][1] = 1'b1;
-                write_source[22][2] = 1'b1;
-                write_source[41][3] = 1'b1;
-            end
-            6'd42: begin
-                fms_acc_select[0][19] = 1'b1;
-                fms_acc_select[1][24] = 1'b1;
-                fms_acc_select[2][45] = 1'b1;
-                fms_negate[0] = 1'b1;
-                fms_negate[1] = 1'b1;
-                fms_negate[2] = 1'b1;
-                fms_x_select[0][9] = 1'b1;
-                fms_x_select[1][47] = 1'b1;
-                fms_x_select[2][4] = 1'b1;
-                fms_y_select[0][18] = 1'b1;
-                fms_y_select[1][33] = 1'b1;
-                fms_y_select[2][27] = 1'b1;
-                multiply_x_select[44] = 1'b1;
-                multiply_y_select[44] = 1'b1;
-                write_enable[29] = 1'b1;
-                write_enable[2] = 1'b1;
-                write_enable[31] = 1'b1;
-                write_enable[5] = 1'b1;
-                write_source[29][1] = 1'b1;
-                write_source[31][3] = 1'b1;
-                write_source[5][2] = 1'b1;
-            end
-            6'd43: begin
-                beta_source[1][1] = 1'b1;
-                finish[1] = 1'b1;
-                fms_acc_select[0][10] = 1'b1;
-                fms_acc_select[1][39] = 1'b1;
-                fms_acc_select[2][22] = 1'b1;
-                fms_negate[0] = 1'b1;
-                fms_negate[1] = 1'b1;
-                fms_negate[2] = 1'b1;
-                fms_x_select[0][36] = 1'b1;
-                fms_x_select[1][9] = 1'b1;
-                fms_x_select[2][29] = 1'b1;
-                fms_y_select[0][30] = 1'b1;
-                fms_y_select[1][1] = 1'b1;
-                fms_y_select[2][38] = 1'b1;
-                multiply_x_select[1] = 1'b1;
-                multiply_y_select[1] = 1'b1;
-                write_enable[19] = 1'b1;
-                write_enable[43] = 1'b1;
-                write_enable[45] = 1'b1;
-                write_source[19][3] = 1'b1;
-                write_source[43][0] = 1'b1;
-                write_source[45][2] = 1'b1;
-            end
-            6'd44: begin
-                fms_acc_select[0][23] = 1'b1;
-                fms_acc_select[1][41] = 1'b1;
-                fms_acc_select[2][5] = 1'b1;
-                fms_negate[0] = 1'b1;
-                fms_negate[1] = 1'b1;
-                fms_negate[2] = 1'b1;
-                fms_x_select[0][2] = 1'b1;
-                fms_x_select[1][35] = 1'b1;
-                fms_x_select[2][31] = 1'b1;
-                fms_y_select[0][1] = 1'b1;
-                fms_y_select[1][42] = 1'b1;
-                fms_y_select[2][7] = 1'b1;
-                recip_select[45] = 1'b1;
-                write_enable[22] = 1'b1;
-                write_enable[2] = 1'b1;
-                write_enable[31] = 1'b1;
-                write_enable[38] = 1'b1;
-                write_source[22][3] = 1'b1;
-                write_source[31][2] = 1'b1;
-                write_source[38][1] = 1'b1;
-            end
-            6'd45: begin
-                fms_acc_select[0][19] = 1'b1;
-                fms_acc_select[1][31] = 1'b1;
-                fms_acc_select[2][22] = 1'b1;
-                fms_negate[0] = 1'b1;
-                fms_negate[1] = 1'b1;
-                fms_negate[2] = 1'b1;
-                fms_x_select[0][15] = 1'b1;
-                fms_x_select[1][43] = 1'b1;
-                fms_y_select[0][47] = 1'b1;
-                fms_y_select[1][4] = 1'b1;
-                multiply_x_select[38] = 1'b1;
-                multiply_y_select[38] = 1'b1;
-                write_enable[27] = 1'b1;
-                write_enable[39] = 1'b1;
-                write_enable[42] = 1'b1;
-                write_enable[4] = 1'b1;
-                write_source[27][3] = 1'b1;
-                write_source[39][1] = 1'b1;
-                write_source[42][2] = 1'b1;
-                write_source[4][4] = 1'b1;
-            end
-            6'd46: begin
-                fms_acc_select[0][0] = 1'b1;
-                fms_acc_select[1][39] = 1'b1;
-                fms_negate[0] = 1'b1;
-                fms_negate[1] = 1'b1;
-                fms_x_select[0][18] = 1'b1;
-                fms_x_select[1][27] = 1'b1;
-                fms_x_select[2][42] = 1'b1;
+                fms_x_select[1][39] = 1'b1;
+                fms_x_select[2][35] = 1'b1;
+                fms_y_direct[1][0] = 1'b1;
                 fms_y_select[0][29] = 1'b1;
                 fms_y_select[1][4] = 1'b1;
-                fms_y_select[2][42] = 1'b1;
-                multiply_x_select[4] = 1'b1;
-                multiply_y_select[38] = 1'b1;
-                write_enable[18] = 1'b1;
-                write_enable[19] = 1'b1;
-                write_enable[30] = 1'b1;
-                write_enable[45] = 1'b1;
-                write_source[18][0] = 1'b1;
-                write_source[19][1] = 1'b1;
-                write_source[30][2] = 1'b1;
-                write_source[45][3] = 1'b1;
-            end
-            6'd47: begin
-                fms_acc_select[0][30] = 1'b1;
-                fms_negate[0] = 1'b1;
-                fms_x_select[0][18] = 1'b1;
-                fms_x_select[1][35] = 1'b1;
-                fms_x_select[2][2] = 1'b1;
-                fms_y_select[0][4] = 1'b1;
-                fms_y_select[1][44] = 1'b1;
-                fms_y_select[2][7] = 1'b1;
-                multiply_x_select[4] = 1'b1;
-                multiply_y_select[42] = 1'b1;
-                write_enable[18] = 1'b1;
-                write_enable[21] = 1'b1;
-                write_enable[5] = 1'b1;
-                write_source[18][0] = 1'b1;
-                write_source[21][1] = 1'b1;
-                write_source[5][2] = 1'b1;
-            end
-            6'd48: begin
-                fms_acc_select[0][45] = 1'b1;
-                fms_acc_select[1][21] = 1'b1;
-                fms_acc_select[2][5] = 1'b1;
-                fms_negate[0] = 1'b1;
-                fms_negate[1] = 1'b1;
-                fms_negate[2] = 1'b1;
-                fms_x_select[0][42] = 1'b1;
-                fms_y_select[0][18] = 1'b1;
-                write_enable[10] = 1'b1;
-                write_enable[27] = 1'b1;
-                write_enable[35] = 1'b1;
-                write_enable[45] = 1'b1;
-                write_source[10][2] = 1'b1;
-                write_source[27][3] = 1'b1;
-                write_source[35][0] = 1'b1;
-                write_source[45][1] = 1'b1;
-            end
-            6'd49: begin
-                fms_acc_select[0][19] = 1'b1;
-                fms_negate[0] = 1'b1;
-                fms_x_select[0][38] = 1'b1;
-                fms_x_select[1][27] = 1'b1;
-                fms_x_select[2][29] = 1'b1;
-                fms_y_select[0][10] = 1'b1;
-                fms_y_select[1][4] = 1'b1;
-                fms_y_select[2][1] = 1'b1;
-                write_enable[22] = 1'b1;
-                write_enable[38] = 1'b1;
-                write_enable[41] = 1'b1;
-                write_source[22][2] = 1'b1;
-                write_source[38][1] = 1'b1;
-                write_source[41][3] = 1'b1;
-            end
-            6'd50: begin
-                fms_acc_select[0][45] = 1'b1;
-                fms_acc_select[1][41] = 1'b1;
-                fms_acc_select[2][22] = 1'b1;
-                fms_negate[0] = 1'b1;
-                fms_negate[1] = 1'b1;
-                fms_negate[2] = 1'b1;
-                recip_select[38] = 1'b1;
-                write_enable[38] = 1'b1;
-                write_source[38][1] = 1'b1;
-            end
-            6'd51: begin
-                fms_x_select[0][42] = 1'b1;
-                fms_y_select[0][10] = 1'b1;
+                fms_y_select[2][10] = 1'b1;
                 multiply_x_select[38] = 1'b1;
                 multiply_y_select[38] = 1'b1;
-                write_enable[0] = 1'b1;
-                write_enable[22] = 1'b1;
-                write_enable[42] = 1'b1;
-                write_enable[44] = 1'b1;
-                write_source[0][2] = 1'b1;
-                write_source[22][3] = 1'b1;
-                write_source[42][1] = 1'b1;
-                write_source[44][4] = 1'b1;
-            end
-            6'd52: begin
-                fms_acc_select[0][22] = 1'b1;
-                fms_negate[0] = 1'b1;
-                fms_x_select[0][44] = 1'b1;
-                fms_y_select[0][38] = 1'b1;
-                multiply_x_select[44] = 1'b1;
-                multiply_y_select[42] = 1'b1;
-                write_enable[47] = 1'b1;
-                write_source[47][0] = 1'b1;
-            end
-            6'd53: begin
-                fms_x_select[0][44] = 1'b1;
-                fms_y_select[0][47] = 1'b1;
                 write_enable[21] = 1'b1;
-                write_enable[47] = 1'b1;
-                write_source[21][1] = 1'b1;
-                write_source[47][0] = 1'b1;
+                write_enable[44] = 1'b1;
+                write_source[44][2] = 1'b1;
             end
-            6'd54: begin
-                fms_acc_select[0][0] = 1'b1;
+            6'd42: begin
+                fms_acc_direct[0][1] = 1'b1;
+                fms_acc_select[0][21] = 1'b1;
+                fms_acc_select[1][6] = 1'b1;
+                fms_acc_select[2][50] = 1'b1;
                 fms_negate[0] = 1'b1;
-                fms_x_select[0][38] = 1'b1;
-                fms_y_select[0][47] = 1'b1;
+                fms_negate[1] = 1'b1;
+                fms_negate[2] = 1'b1;
+                fms_x_direct[0][0] = 1'b1;
+                fms_x_select[0][47] = 1'b1;
+                fms_x_select[1][44] = 1'b1;
+                fms_y_select[0][36] = 1'b1;
+                fms_y_select[1][48] = 1'b1;
+                fms_y_select[2][22] = 1'b1;
+                multiply_x_select[44] = 1'b1;
+                multiply_y_select[44] = 1'b1;
+                write_enable[6] = 1'b1;
+                write_source[6][3] = 1'b1;
+            end
+            6'd43: begin
+                fms_acc_select[0][17] = 1'b1;
+                fms_acc_select[1][6] = 1'b1;
+                fms_acc_select[2][50] = 1'b1;
+                fms_negate[0] = 1'b1;
+                fms_negate[1] = 1'b1;
+                fms_negate[2] = 1'b1;
+                fms_x_direct[2][1] = 1'b1;
+                fms_x_select[0][48] = 1'b1;
+                fms_x_select[1][3] = 1'b1;
+                fms_x_select[2][51] = 1'b1;
+                fms_y_select[0][44] = 1'b1;
+                fms_y_select[1][18] = 1'b1;
+                fms_y_select[2][20] = 1'b1;
+                write_enable[22] = 1'b1;
+                write_source[22][1] = 1'b1;
+            end
+            6'd44: begin
+                beta_source[1][1] = 1'b1;
+                finish[1] = 1'b1;
+                fms_acc_select[0][51] = 1'b1;
+                fms_negate[0] = 1'b1;
+                fms_negate[1] = 1'b1;
+                fms_negate[2] = 1'b1;
+                fms_x_select[0][4] = 1'b1;
+                fms_x_select[1][35] = 1'b1;
+                fms_y_select[0][9] = 1'b1;
+                fms_y_select[1][48] = 1'b1;
+                recip_direct[2] = 1'b1;
+            end
+            6'd45: begin
+                fms_acc_direct[1][2] = 1'b1;
+                fms_acc_direct[2][3] = 1'b1;
+                fms_acc_select[0][7] = 1'b1;
+                fms_negate[0] = 1'b1;
+                fms_negate[1] = 1'b1;
+                fms_negate[2] = 1'b1;
+                fms_x_select[0][22] = 1'b1;
+                fms_y_select[0][29] = 1'b1;
+                multiply_x_direct[1] = 1'b1;
+                multiply_y_direct[1] = 1'b1;
+                multiply_y_select[49] = 1'b1;
+                write_enable[35] = 1'b1;
+                write_enable[46] = 1'b1;
+                write_source[35][0] = 1'b1;
+                write_source[46][1] = 1'b1;
+            end
+            6'd46: begin
+                fms_acc_direct[1][1] = 1'b1;
+                fms_negate[0] = 1'b1;
+                fms_negate[1] = 1'b1;
+                fms_x_direct[1][4] = 1'b1;
+                fms_x_direct[2][2] = 1'b1;
+                fms_x_select[1][38] = 1'b1;
+                fms_x_select[2][35] = 1'b1;
+                fms_y_direct[1][3] = 1'b1;
+                fms_y_direct[2][2] = 1'b1;
+                fms_y_select[0][52] = 1'b1;
+                fms_y_select[1][18] = 1'b1;
+                fms_y_select[2][20] = 1'b1;
+                multiply_x_direct[4] = 1'b1;
+                multiply_x_select[52] = 1'b1;
+                multiply_y_select[50] = 1'b1;
+                write_enable[35] = 1'b1;
+                write_enable[4] = 1'b1;
+                write_source[35][4] = 1'b1;
+                write_source[4][2] = 1'b1;
+            end
+            6'd47: begin
+                fms_acc_direct[0][2] = 1'b1;
+                fms_acc_select[0][51] = 1'b1;
+                fms_negate[0] = 1'b1;
+                fms_x_direct[0][0] = 1'b1;
+                fms_x_select[0][4] = 1'b1;
+                write_enable[21] = 1'b1;
+            end
+            6'd48: begin
+                fms_acc_direct[1][1] = 1'b1;
+                fms_acc_direct[2][2] = 1'b1;
+                fms_acc_select[0][21] = 1'b1;
+                fms_negate[0] = 1'b1;
+                fms_negate[1] = 1'b1;
+                fms_negate[2] = 1'b1;
+                fms_x_select[0][46] = 1'b1;
+                fms_x_select[1][35] = 1'b1;
+                fms_x_select[2][44] = 1'b1;
+                fms_y_direct[0][0] = 1'b1;
+                fms_y_select[2][22] = 1'b1;
+                write_enable[35] = 1'b1;
+                write_source[35][0] = 1'b1;
+            end
+            6'd49: begin
+                fms_acc_select[0][49] = 1'b1;
+                fms_negate[0] = 1'b1;
+                fms_y_direct[0][2] = 1'b1;
+                fms_y_direct[1][3] = 1'b1;
+                write_enable[22] = 1'b1;
+                write_enable[29] = 1'b1;
+                write_source[22][0] = 1'b1;
+                write_source[29][2] = 1'b1;
+            end
+            6'd50: begin
+                fms_acc_direct[1][3] = 1'b1;
+                fms_acc_direct[2][2] = 1'b1;
+                fms_negate[0] = 1'b1;
+                fms_negate[1] = 1'b1;
+                fms_negate[2] = 1'b1;
+                fms_x_select[0][4] = 1'b1;
+                fms_y_select[0][29] = 1'b1;
+                recip_direct[1] = 1'b1;
+            end
+            6'd51: begin
+                fms_x_select[0][49] = 1'b1;
+                multiply_x_direct[1] = 1'b1;
+                multiply_y_direct[1] = 1'b1;
                 write_enable[38] = 1'b1;
                 write_source[38][1] = 1'b1;
             end
-            6'd55: begin
-                fms_acc_select[0][21] = 1'b1;
+            6'd52: begin
+                fms_acc_direct[0][3] = 1'b1;
                 fms_negate[0] = 1'b1;
-                write_enable[1] = 1'b1;
-                write_source[1][1] = 1'b1;
+                fms_y_direct[0][4] = 1'b1;
+                fms_y_select[0][52] = 1'b1;
+                multiply_x_direct[4] = 1'b1;
+                multiply_y_direct[1] = 1'b1;
+                write_enable[43] = 1'b1;
             end
-            6'd56: begin
-                recip_select[1] = 1'b1;
-                write_enable[42] = 1'b1;
-                write_source[42][1] = 1'b1;
+            6'd53: begin
+                fms_acc_select[0][43] = 1'b1;
+                fms_x_direct[0][0] = 1'b1;
+                fms_x_select[0][38] = 1'b1;
             end
-            6'd57: begin
-                write_enable[44] = 1'b1;
-                write_source[44][4] = 1'b1;
-            end
-            6'd58: begin
-                multiply_x_select[42] = 1'b1;
-                multiply_y_select[44] = 1'b1;
-            end
-            6'd59: begin
-                beta_source[0][0] = 1'b1;
+            6'd54: begin
+                fms_acc_select[0][49] = 1'b1;
+                fms_negate[0] = 1'b1;
+                fms_y_direct[0][0] = 1'b1;
                 write_enable[36] = 1'b1;
             end
+            6'd55: begin
+                fms_negate[0] = 1'b1;
+                write_enable[38] = 1'b1;
+                write_source[38][1] = 1'b1;
+            end
+            6'd56: begin
+                recip_direct[1] = 1'b1;
+            end
+            6'd57: begin
+                multiply_y_select[49] = 1'b1;
+            end
+            6'd58: begin
+                multiply_x_direct[4] = 1'b1;
+            end
+            6'd59: begin
+                fms_x_select[0][38] = 1'b1;
+            end
             6'd60: begin
-                fms_x_select[0][36] = 1'b1;
-                fms_y_select[0][38] = 1'b1;
+                beta_source[0][0] = 1'b1;
+                fms_acc_select[0][36] = 1'b1;
+                fms_y_direct[0][0] = 1'b1;
+                write_enable[36] = 1'b1;
             end
             6'd61: begin
-                fms_acc_select[0][47] = 1'b1;
                 fms_negate[0] = 1'b1;
             end
             6'd62: begin
-                beta_source[2][1] = 1'b1;
-                write_enable[38] = 1'b1;
-                write_source[38][1] = 1'b1;
+                fms_x_select[0][35] = 1'b1;
             end
             6'd63: begin
-                fms_x_select[0][38] = 1'b1;
-                fms_y_select[0][18] = 1'b1;
+                beta_source[2][1] = 1'b1;
+                fms_acc_select[0][29] = 1'b1;
+                fms_y_direct[0][1] = 1'b1;
             end
             default: begin
             end

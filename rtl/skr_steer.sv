@@ -123,10 +123,13 @@ module skr_steer (
 
   // START SUMS
 
+  // The floor is a frame setting, static while any start can arrive, so a
+  // registered copy stands in for the port and keeps the settings wires and
+  // the zero test out of the start sums.
   logic [15:0] floor_min;
 
-  always_comb begin
-    floor_min = (floor == 16'd0) ? 16'd1 : floor;
+  always_ff @(posedge clk) begin
+    floor_min <= (floor == 16'd0) ? 16'd1 : floor;
   end
 
   // NORMALIZING SHIFT

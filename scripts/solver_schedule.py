@@ -21,6 +21,11 @@ CHAINS = 2
 UNITS = {"MUL": ["M0"], "FMS": ["F0", "F1", "F2"], "RECIP": ["R0"], "CONV": ["C0", "C1"]}
 LATENCY = {"MUL": 2, "FMS": 3, "RECIP": 2, "CONV": 2}
 SOURCES = ["M0", "F0", "F1", "F2", "R0", "C0", "C1"]
+# Every unit result is registered, and the store is written from that register.
+# Operands are fetched into operand registers one cycle before their read, from
+# the store or from a result register. A value read in the very cycle it
+# appears bypasses the operand register from its result register.
+READS = REGISTERS + len(SOURCES)
 RUNS_ON = {"conv": ["CONV"], "recip": ["RECIP"], "mul": ["MUL", "FMS"], "fms": ["FMS"]}
 
 
@@ -189,13 +194,13 @@ def check_schedule(ops, result, latency):
         if o["acc"]:
             assert result[(c, o["acc"])][2] <= t + 1
         assert r - START[c] <= latency
-    assert latency <= MAX_LATENCY
-    # a result register must hold its value from its write to the done of its context
+    assert latency + 1 <= MAX_LATENCY
+    # a beta register must hold its value from its write to the done of its context
     for name in ("y5", "x3", "x4"):
         for c in (0, 1):
-            written = result[(c, name)][2] - 1
-            other = result[(1 - c, name)][2] - 1
-            done = START[c] + latency
+            written = result[(c, name)][2]
+            other = result[(1 - c, name)][2]
+            done = START[c] + latency + 1
             assert not any((written + k) % PERIOD == other % PERIOD for k in range(0, done - written)), name
 
 
@@ -238,10 +243,13 @@ class Allocation:
             t, u, r = result[key]
             last = max(s for s, _ in rl)
             assert last >= r
-            self.values[key] = dict(first=r, last=last, source=u, reads=list(rl))
+            # the store holds a value from the cycle after it appears to the fetch of its last read
+            self.values[key] = dict(ready=r, first=r + 1, last=last - 1, source=u, reads=list(rl))
         self.register = {}
         self.occupied = [dict() for _ in range(REGISTERS)]
-        order = sorted(self.values, key=lambda k: (self.values[k]["first"], -self.span(k)))
+        self.bypassed = {k for k, v in self.values.items() if v["last"] < v["first"]}
+        order = sorted((k for k in self.values if k not in self.bypassed),
+                       key=lambda k: (self.values[k]["first"], -self.span(k)))
         for key in order:
             for reg in range(REGISTERS):
                 if self.fits(key, reg):
@@ -278,11 +286,17 @@ class Allocation:
         writes = defaultdict(int)
         used = defaultdict(int)
         for key, v in self.values.items():
-            reg = self.register[key]
-            used[reg] += 1
-            writes[(reg, v["source"])] += 1
-            for _, port in v["reads"]:
-                reads[(port, reg)] += 1
+            reg = self.register.get(key)
+            if reg is not None:
+                used[reg] += 1
+                writes[(reg, v["source"])] += 1
+            for slot, port in v["reads"]:
+                if slot == v["ready"]:
+                    reads[(port + "d", v["source"])] += 1
+                elif slot == v["ready"] + 1:
+                    reads[(port, REGISTERS + SOURCES.index(v["source"]))] += 1
+                else:
+                    reads[(port, reg)] += 1
         return reads, writes, used
 
     def cost(self):
@@ -303,7 +317,7 @@ class Allocation:
         commutative = [k for k in self.result if self.ops[k[1]]["kind"] in ("mul", "fms")
                        and self.ops[k[1]]["inputs"][0] != self.ops[k[1]]["inputs"][1]]
         temperature = 2.0
-        keys = list(self.values)
+        keys = [k for k in self.values if k not in self.bypassed]
         for step in range(steps):
             temperature = 3.0 * (1.0 - step / steps) + 0.05
             if self.rng.random() < 0.8:
@@ -346,35 +360,44 @@ def emit(ops, result, latency, conversions, alloc, path):
     # A register with a single source gets its source select as a constant.
     register_sources = defaultdict(set)
     for key, v in alloc.values.items():
-        register_sources[alloc.register[key]].add(v["source"])
+        if key in alloc.register:
+            register_sources[alloc.register[key]].add(v["source"])
     constant_sources = []
     for reg, sources in sorted(register_sources.items()):
         if len(sources) == 1:
             constant_sources.append(f"write_source[{reg}][{SOURCES.index(next(iter(sources)))}] = 1'b1;")
     for key, v in alloc.values.items():
-        reg = alloc.register[key]
-        write_slot = v["first"] - 1
-        put(write_slot, f"write_enable[{reg}] = 1'b1;")
-        if len(register_sources[reg]) > 1:
-            put(write_slot, f"write_source[{reg}][{SOURCES.index(v['source'])}] = 1'b1;")
+        reg = alloc.register.get(key)
+        if reg is not None:
+            write_slot = v["ready"]
+            put(write_slot, f"write_enable[{reg}] = 1'b1;")
+            if len(register_sources[reg]) > 1:
+                put(write_slot, f"write_source[{reg}][{SOURCES.index(v['source'])}] = 1'b1;")
         for slot, port in v["reads"]:
             unit, leg = port[:2], port[2:]
             if unit == "R0":
-                put(slot, f"recip_select[{reg}] = 1'b1;")
+                name = "recip"
             elif unit == "M0":
-                put(slot, f"multiply_{'x' if leg == 'x' else 'y'}_select[{reg}] = 1'b1;")
+                name = f"multiply_{leg}"
             else:
-                name = {"x": "fms_x_select", "y": "fms_y_select", "a": "fms_acc_select"}[leg]
-                put(slot, f"{name}[{unit[1]}][{reg}] = 1'b1;")
+                name = f"fms_{'acc' if leg == 'a' else leg}"
+            index = "" if unit in ("R0", "M0") else f"[{unit[1]}]"
+            if slot == v["ready"]:
+                put(slot, f"{name}_direct{index}[{SOURCES.index(v['source'])}] = 1'b1;")
+                continue
+            reg = alloc.register.get(key)
+            if slot == v["ready"] + 1:
+                reg = REGISTERS + SOURCES.index(v["source"])
+            put(slot - 1, f"{name}_select{index}[{reg}] = 1'b1;")
     for (c, n), (t, u, r) in result.items():
         o = ops[n]
         if o["kind"] == "fms":
             put(t + 1, f"fms_negate[{u[1]}] = 1'b1;")
         beta = {"y5": 0, "x3": 1, "x4": 2}.get(n)
         if beta is not None:
-            put(r - 1, f"beta_source[{beta}][{SOURCES.index(u)}] = 1'b1;")
+            put(r, f"beta_source[{beta}][{SOURCES.index(u)}] = 1'b1;")
     for c in (0, 1):
-        put(START[c] + latency - 1, f"finish[{c}] = 1'b1;")
+        put(START[c] + latency, f"finish[{c}] = 1'b1;")
 
     positions = max(p for p, _ in conversions.values()) + 1
     lines = []
@@ -385,13 +408,19 @@ def emit(ops, result, latency, conversions, alloc, path):
     lines.append("    input  logic [5:0][27:0]            rhs,")
     lines.append(f"    output logic [{CHAINS - 1}:0][{positions - 1}:0][33:0]  chain_value,")
     lines.append(f"    output logic [{CHAINS - 1}:0][{positions - 1}:0]        chain_diagonal,")
-    lines.append(f"    output logic [{REGISTERS - 1}:0]                 multiply_x_select,")
-    lines.append(f"    output logic [{REGISTERS - 1}:0]                 multiply_y_select,")
-    lines.append(f"    output logic [2:0][{REGISTERS - 1}:0]            fms_x_select,")
-    lines.append(f"    output logic [2:0][{REGISTERS - 1}:0]            fms_y_select,")
-    lines.append(f"    output logic [2:0][{REGISTERS - 1}:0]            fms_acc_select,")
+    lines.append(f"    output logic [{READS - 1}:0]                 multiply_x_select,")
+    lines.append(f"    output logic [{READS - 1}:0]                 multiply_y_select,")
+    lines.append(f"    output logic [2:0][{READS - 1}:0]            fms_x_select,")
+    lines.append(f"    output logic [2:0][{READS - 1}:0]            fms_y_select,")
+    lines.append(f"    output logic [2:0][{READS - 1}:0]            fms_acc_select,")
     lines.append("    output logic [2:0]                  fms_negate,")
-    lines.append(f"    output logic [{REGISTERS - 1}:0]                 recip_select,")
+    lines.append(f"    output logic [{READS - 1}:0]                 recip_select,")
+    lines.append(f"    output logic [{len(SOURCES) - 1}:0]                  multiply_x_direct,")
+    lines.append(f"    output logic [{len(SOURCES) - 1}:0]                  multiply_y_direct,")
+    lines.append(f"    output logic [2:0][{len(SOURCES) - 1}:0]             fms_x_direct,")
+    lines.append(f"    output logic [2:0][{len(SOURCES) - 1}:0]             fms_y_direct,")
+    lines.append(f"    output logic [2:0][{len(SOURCES) - 1}:0]             fms_acc_direct,")
+    lines.append(f"    output logic [{len(SOURCES) - 1}:0]                  recip_direct,")
     lines.append(f"    output logic [{REGISTERS - 1}:0]                 write_enable,")
     lines.append(f"    output logic [{REGISTERS - 1}:0][{len(SOURCES) - 1}:0]            write_source,")
     lines.append(f"    output logic [2:0][{len(SOURCES) - 1}:0]             beta_source,")
@@ -419,7 +448,9 @@ def emit(ops, result, latency, conversions, alloc, path):
     lines.append("    // SCHEDULE ROM")
     lines.append("    always_comb begin")
     for name in ["multiply_x_select", "multiply_y_select", "fms_x_select", "fms_y_select", "fms_acc_select",
-                 "fms_negate", "recip_select", "write_enable", "write_source", "beta_source", "finish"]:
+                 "fms_negate", "recip_select", "multiply_x_direct", "multiply_y_direct", "fms_x_direct",
+                 "fms_y_direct", "fms_acc_direct", "recip_direct", "write_enable", "write_source", "beta_source",
+                 "finish"]:
         lines.append(f"        {name} = '0;")
     for text in constant_sources:
         lines.append(f"        {text}")
@@ -463,12 +494,12 @@ def main():
     after = alloc.improve(args.steps)
     reads, writes, used = alloc.counts()
     positions = emit(ops, result, latency, conversions, alloc, Path(args.output))
-    check_solver_constants(latency, positions)
+    check_solver_constants(latency + 1, positions)
     if args.map:
         with open(args.map, "w") as f:
             for (c, n), v in sorted(alloc.values.items()):
-                f.write(f"{c} {n} {(v['first'] - 1) % PERIOD} {alloc.register[(c, n)]} {v['source']}\n")
-    print(f"latency {latency}, chain positions {positions}, registers {len(used)}, "
+                f.write(f"{c} {n} {v['ready'] % PERIOD} {alloc.register.get((c, n), '-')} {v['source']}\n")
+    print(f"latency {latency + 1}, chain positions {positions}, registers {len(used)}, "
           f"read legs {len(reads)}, write legs {len(writes)}, cost {before} -> {after}")
 
 
