@@ -33,8 +33,19 @@ Floorplan neighbours
 
 The block is a 4:1 strip with the noise-reduction block to the north and the compositor to the south.
 ``s_axis_`` pins are on the west edge, ``m_axis_`` pins on the east edge, and the register, test and scan
-ports with ``ctrl_clk`` in the west third of the south edge. ``core_clk`` enters at the middle of the south
-edge. Signals use M1 to M7, and the supply mesh is on M8 and M9.
+ports with ``ctrl_clk`` and ``ctrl_rst_n`` in the west third of the south edge. ``core_clk`` enters at the
+middle of the south edge, with ``core_rst_n`` beside it. Signals use M1 to M7, and the supply mesh is on
+M8 and M9, whose M9 straps take the bumps.
+
+Hand-off views
+--------------
+
+``make handoff`` writes them to ``build/handoff/`` from the final database: the GDS, the netlist with and
+without supplies, an abstract LEF, one Liberty timing model for each of SS and FF (each written in a
+session with only its own corner's libraries, and from the functional constraints without a driving
+cell), SPEF, the four mode SDC files, the scan chain description and the test-port description. The mode
+SDC files source the sign-off command's ``sdc.tcl`` for the mean clock arrival, which the chip team
+replaces with its own port budgets. The timing models are for the functional mode only.
 
 Software
 --------

@@ -12,6 +12,12 @@ r01    first synthesis of the full RTL      synthesis           n/a       n/a   
 r02    first placement on the floorplan     detailed placement  -539.6    -3,688      +4.3 ps   n/a       n/a   50% of core
 r03    function sign-off on the RTL         bench, mutants      n/a       n/a         n/a       n/a       n/a   n/a
 r04    output flag reset, gated scan_out    detailed placement  -520.1    -3,560      +4.2 ps   n/a       n/a   50% of core
+r05    clock tree trial, buffer removal     clock tree          -497.2    -3,616      +9.7 ps   n/a       n/a   52% of core
+r06    first global and detailed route      global route        -556.5    -3,792      -43.8 ps  0         n/a   50% of core
+r07    lane pipelining, one ABC round       clock tree          -343.8    -736        +9.8 ps   n/a       n/a   52% of core
 =====  ===================================  ==================  ========  ==========  ========  ========  ====  ===============
 
-No run has reached global routing, so overflow and DRC have no figure yet.
+Placed figures before the tree use ideal clocks; from the tree on, clocks are propagated. r05's removal of
+the synthesis buffers gave -840.4 ps at detailed placement and was reverted. r06's detailed route stopped
+on the SRAM pins (DRT-0255), so it has no DRC count. r07's WNS at detailed placement was -294.1 ps (TNS
+-604 ns).
