@@ -93,10 +93,12 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # RESETS
 # Each reset asserts asynchronously and releases through its domain's
 # synchronizer. The pin is bounded to one period of its domain, and the
-# input delay only gives the path a launching clock.
-set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports core_rst_n]
-set_input_delay {*}[at_mean_arrival ctrl_clk] 0 [get_ports ctrl_rst_n]
-set_input_delay {*}[at_mean_arrival jtag_tck] 0 [get_ports jtag_trst_n]
+# input delay only gives the path a launching clock. It has no reference
+# pin, because the tree's latency would then count into the bound, which
+# -ignore_clock_latency does not remove (430 ps on core_rst_n to m_axis_tvalid).
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock ctrl_clk 0 [get_ports ctrl_rst_n]
+set_input_delay -clock jtag_tck 0 [get_ports jtag_trst_n]
 set_max_delay -ignore_clock_latency 943 -from [get_ports core_rst_n] ;# asynchronous assertion, one core period
 set_false_path -hold -from [get_ports core_rst_n] ;# asynchronous pin
 set_max_delay -ignore_clock_latency 3759 -from [get_ports ctrl_rst_n] ;# asynchronous assertion, one ctrl period

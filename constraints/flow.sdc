@@ -87,10 +87,12 @@ set_max_delay -ignore_clock_latency 2750 -from [get_cells u_tap/test_mode_reg]
 # RESETS
 # Resets assert asynchronously and release through each domain's synchronizer.
 # The pins are bounded to one period of their domain and get no hold check.
-# The input delay only gives the path a launching clock.
-set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports core_rst_n]
-set_input_delay {*}[at_mean_arrival ctrl_clk] 0 [get_ports ctrl_rst_n]
-set_input_delay {*}[at_mean_arrival jtag_tck] 0 [get_ports jtag_trst_n]
+# The input delay only gives the path a launching clock. It has no reference
+# pin, because the tree's latency would then count into the bound, which
+# -ignore_clock_latency does not remove (430 ps on core_rst_n to m_axis_tvalid).
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock ctrl_clk 0 [get_ports ctrl_rst_n]
+set_input_delay -clock jtag_tck 0 [get_ports jtag_trst_n]
 set_max_delay -ignore_clock_latency 943 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 3759 -from [get_ports ctrl_rst_n]

@@ -86,9 +86,10 @@ set_input_delay {*}$outside -min 0 [get_ports jtag_tdi]
 # RESETS
 # The reset pins pass straight to their domains in test mode and are held
 # released while the chains shift. The input delay only gives the path a
-# launching clock.
-set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports core_rst_n]
-set_input_delay {*}[at_mean_arrival ctrl_clk] 0 [get_ports ctrl_rst_n]
+# launching clock, with no reference pin, so that the tree's latency does
+# not count into the bound.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock ctrl_clk 0 [get_ports ctrl_rst_n]
 set_max_delay -ignore_clock_latency 5000 -from [get_ports core_rst_n] ;# asynchronous assertion, one tester period
 set_false_path -hold -from [get_ports core_rst_n] ;# asynchronous pin
 set_max_delay -ignore_clock_latency 5000 -from [get_ports ctrl_rst_n] ;# asynchronous assertion, one tester period

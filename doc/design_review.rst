@@ -83,7 +83,9 @@ more cases (S1 to S4). Each finding names the testbench run, or the flow run or 
      - medium
      - Stage budget of 750 ps. The next pivot is formed with the square computed during the reciprocal,
        41 cycles with a four-stage reciprocal.
-     - solver latency assertion in every run, placed timing at SS within 5% of the period
+     - solver latency assertion in every run (45 cycles from sampling, 46 from the start, since r07).
+       Placed timing at SS within 5% of the period is not met (-294 ps in r07) and stands in
+       ``signoff/pending``.
    * - R11
      - In ``shift`` TCK runs at 5 ns, and the 8 ns test-port budgets fail the live TAP paths by 3 to 6 ns.
      - high

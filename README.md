@@ -7,52 +7,56 @@ gradient covariance. The block is one flat level in ASAP7 with its core clock at
 256x32 SRAMs (six line buffers and one kernel-profile table in each of four lanes), a register port on its own
 clock and an IEEE 1149.1 test port with memory BIST and scan.
 
-![Detailed placement of run r04](doc/layout.png)
+![Global route of run r06](doc/layout.png)
 
-The picture is the detailed placement of run r04: the line buffers sit in mirrored pairs at the west end, the
-four lane tables against the north edge, one per lane slice.
+The picture is the global route of run r06: the line buffers in mirrored pairs at the west end, the four
+lane tables against the north edge, one in each lane slice.
 
-The design is **not signed off**. The RTL is complete and passes its testbench, and the flow reaches
-detailed placement. Size and placed timing are far from their targets (see below), and there is no routed
-database, GDS or sign-off run yet.
+The design is **not signed off**. The RTL is complete, passes its testbench and is frozen (see below). The
+flow is written through GDS and sign-off, but no run has yet reached a routed database. Placed timing is
+294 ps short of its bar, and the design is five times its size estimate.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| output rate (workload, 512-pixel rows) | at least 62.2 Mpixel/s | 66.28 Mpixel/s | bench, r03 |
-| BIST cycles, all 10 macros | at most 4,000 | 2,569 | bench, r03 |
-| testbench runs | all pass | 11 of 11 | bench, r03 |
-| coverage (lines, branches) | 90% each | 98.9%, 97.3% | r03 |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | r03 |
-| placed instances (plan) | about 49,000 | 254,312 cells synthesized | r04 |
-| synthesized cells, buffers and ties aside (1.5 x the locked 98,000) | at most 147,000 | 233,780 | r01 |
-| placed setup WNS at SS | about -47 ps or better | -520.1 ps (TNS -3,560 ns) | r04 |
-| placed hold WNS at SS | 0 or better | +4.2 ps | r04 |
-| outline | 4:1 strip, 54% utilization | 551.4 x 139.9 um die, 50% after repair | r04 |
+| output rate (workload, 512-pixel rows) | at least 62.2 Mpixel/s | 66.28 Mpixel/s | bench, r07 |
+| BIST cycles, all 10 macros | at most 4,000 | 2,569 (RTL), 2,566 (gate netlist of r05's tree) | bench r07, r05 |
+| testbench runs | all pass | 11 of 11 | r07 |
+| coverage (lines, branches) | 90% each | 98.9%, 97.3% | CI run at 453556e |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | CI run at 453556e |
+| placed instances (plan) | about 49,000 | 242,208 cells synthesized | r07 |
+| placed setup WNS at SS | about -47 ps or better | -294.1 ps (TNS -604 ns) | r07 |
+| setup WNS at SS after the clock tree | 0 | -343.8 ps, hold +9.8 ps | r07 |
+| outline | 4:1 strip, 54% utilization | 552.5 x 139.9 um die, 51.5% after the tree | r05 |
+| global route overflow | none | 0 | r06 |
+| clock insertion delay, port-register skew | within 5% of the period of the mean | 279 / 419 / 478 ps, 39.1 ps | r05 |
 | scan chains | 20, within 8 flops, hops at most 40 um | 20 of 1,227 to 1,232, longest hop 35.7 um | r04 |
-| scan shift through every chain | all pass | 20 of 20 on the placed netlist | r04 |
-| no control output unknown after reset (four-state) | pass | pass on the placed netlist | r04 |
 | SLVT share | at most 35% | 21.2% of standard cells | r04 |
-| routing, DRC, LVS, IR drop, sign-off timing | pass | not run | |
+| sign-off (every check) | SIGNOFF PASS | not yet run on a routed database | |
 
-Figures come from the commit that adds the run record in `runs/`. r01 to r03 ran on the RTL of commit 4eaf9ad.
-r04 ran on commit 242c2df, whose only RTL change resets the output stream's tuser and tlast flags, with
-the stitch change of commit 25baa84.
+Figures come from the commit that adds the run record in `runs/`. r07 and r08 ran on the RTL of commit
+453556e, which is the frozen RTL.
+
+## RTL freeze
+
+The RTL is frozen at commit 453556e (the lane pipelining of r07). From there on an RTL change needs a reason
+from a report, a review finding or a failing test, and names it in its commit.
 
 ## Open items
 
-- **Size.** Each lane synthesizes to about 57,000 cells against 7,500 planned, and the gradient and
-  covariance unit to 16,900 against 4,000. The float solver (four 16x16 multipliers, three multiply-subtract
-  units and a reciprocal to meet the 48-cycle solve with two contexts), the parallel moment accumulator and
-  a steering unit in every lane make up most of it. `LANES` is 4, the smaller of the two allowed values.
-- **Timing.** Placed WNS is -520 ps at SS. The worst paths are inside the lanes (moment and right-hand-side
-  capture into the solver, the solver's store, the refine unit's steering stage) and the `scan_en` net,
-  which repair buffered as a chain.
-- **Flow.** No clock tree, routing, GDS or hand-off views yet. Global placement is not timing driven,
-  because at this size its resizer passes did not finish in an hour.
+`signoff/pending` lists every open item with its figure. The main ones:
 
-`signoff/pending` lists every open item with its figure.
+- **Size.** Each lane synthesizes to about 55,000 cells against 7,500 planned, and the gradient and
+  covariance unit to about 17,000 against 4,000. The float solver (four multipliers, three multiply-subtract
+  units and a reciprocal, which the 48-cycle solve with two contexts needs), the moment accumulator that adds
+  one tap a cycle into 21 sums, and a steering unit in every lane make up most of it. `LANES` is 4, the
+  smaller of the two allowed values.
+- **Timing.** Placed WNS is -294 ps at SS after three rounds of RTL and synthesis work (r04, r07 and its
+  intermediate runs). What is left is a flat spread in the solver's multiply stages, the reciprocal, the
+  weight product behind the SRAM, the steering divider and the converter. The solver cannot take another
+  stage per unit inside the 48-cycle solve, so closing it needs a change of architecture (more solver
+  latency, a third context or a second solver), which needs its own review.
 
 ## Use
 
@@ -62,13 +66,22 @@ The test command, which CI runs:
 
 It checks the lock, runs `signoff run --only lock,design,bench,coverage,mutants`, runs the flow through
 global placement and scan stitching with the floorplan and scan check (and shows that check failing on a bad
-floorplan), and runs `signoff run --early` on the stitched database. Other targets: `make cases` (regenerates
-the test cases from the reference model), `make synth`, `make detail` (the flow through detailed placement),
-`make picture`.
+floorplan), and runs `signoff run --early` on the stitched database.
+
+    make signoff
+
+rebuilds the layout from the checkout to GDS (synthesis, floorplan and grid, scan swap, global placement,
+scan stitching, repair and detailed placement, clock tree, global route, detailed route, the ECO stage,
+fill, GDS), checks that the IR-drop feed points still match the layout, runs `signoff run
+signoff/huckaback_skr.toml` with every check, and runs the project's own checks on the final database:
+scan shift through every chain, the four-state reset simulation, the SLVT share, utilization, clock
+insertion and port-register skew, BIST by gate simulation, and the floorplan and chain check. It takes
+hours. `make handoff` writes the hand-off views. Other targets: `make cases` (regenerates the test cases
+from the reference model), the flow stages by name (`make synth` to `make gds`) and `make picture`.
 
 The project needs these tools on the machine: `signoff` (the project's sign-off command), Yosys with
-`read_slang`, OpenROAD, Verilator, KLayout's Python module, Python 3 with NumPy, and the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`.
+`read_slang`, OpenROAD, KLayout with its Python module, Verilator, Icarus Verilog, Python 3 with NumPy, and
+the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Layout of the repository
 
@@ -77,10 +90,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `rtl/` | SystemVerilog, one module per file; top `huckaback_skr` |
 | `tb/` | the self-checking testbench, the SRAM simulation model and its fault package |
 | `model/` | the bit-accurate arithmetic and stream model, and the double-precision fit |
-| `tests/` | `gen_cases.py` and the cases it generates in `tests/cases/` |
+| `tests/` | `gen_cases.py` and the cases it generates in `tests/cases/`, and the bad inputs of the own checks |
 | `constraints/` | SDC for the modes `func`, `shift`, `capture`, `bist`, and the flow's own SDC |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/Makefile` |
-| `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/Makefile`, and the hand-off views |
+| `scripts/` | the project's own checks, the IR-drop feed points, the scan chain and test-port descriptions, the layout picture |
+| `signoff/` | the sign-off configuration, the locked limits, the generated feed points and the pending list |
+| `doc/` | specification, interface, test, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
