@@ -88,9 +88,11 @@ if {[llength $line_buffers] != 6} { error "found [llength $line_buffers] line bu
 # OUTLINE
 # The core holds the placed design at 54%: cells at their scan size, plus an
 # allowance for taps, hold and repair buffers and the clock tree, plus the
-# SRAMs. The strip is four times as long as it is high.
+# SRAMs. The strip is four times as long as it is high. The allowance is
+# what r08 measured after the tree: 35,490 um2 of cells and taps from
+# 33,302 um2 of scan-sized cells (1.066), plus a little for routing repair.
 set utilization 0.54
-set growth 1.12
+set growth 1.07
 set cell_area 0.0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { set cell_area [expr {$cell_area + [placed_area [$inst getMaster]]}] }
