@@ -1,6 +1,6 @@
 # Chain 5 skips its first flop: the net that feeds the first flop's scan input
 # also drives the second flop's scan input, so the chain measures one flop short.
-# The search passes through the port buffers that repair may have inserted.
+# The search passes through the port and hold buffers that repair may have inserted.
 set block [ord::get_db_block]
 set net [[$block findBTerm {scan_in[5]}] getNet]
 set first ""
@@ -10,7 +10,7 @@ while {$first eq ""} {
     if {![$iterm isInputSignal]} continue
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI"} { set first [$iterm getInst] }
-    if {$pin eq "A" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    if {$pin eq "A" && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
       set next [[[$iterm getInst] findITerm Y] getNet]
     }
   }

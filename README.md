@@ -7,36 +7,44 @@ gradient covariance. The block is one flat level in ASAP7 with its core clock at
 256x32 SRAMs (six line buffers and one kernel-profile table in each of four lanes), a register port on its own
 clock and an IEEE 1149.1 test port with memory BIST and scan.
 
-![Global route of run r06](doc/layout.png)
+![Global route of run r08](doc/layout.png)
 
-The picture is the global route of run r06: the line buffers in mirrored pairs at the west end, the four
+The picture is the global route of run r08: the line buffers in mirrored pairs at the west end, the four
 lane tables against the north edge, one in each lane slice.
 
 The design is **not signed off**. The RTL is complete, passes its testbench and is frozen (see below). The
-flow is written through GDS and sign-off, but no run has yet reached a routed database. Placed timing is
-294 ps short of its bar, and the design is five times its size estimate.
+first release run from a clean checkout (r08) reached the last iterations of detailed routing, with 61
+router violations left, when the machine ran out of memory, so there is no GDS or sign-off verdict yet.
+Placed timing is 295 ps short of its bar, and the design is five times its size estimate.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| output rate (workload, 512-pixel rows) | at least 62.2 Mpixel/s | 66.28 Mpixel/s | bench, r07 |
-| BIST cycles, all 10 macros | at most 4,000 | 2,569 (RTL), 2,566 (gate netlist of r05's tree) | bench r07, r05 |
-| testbench runs | all pass | 11 of 11 | r07 |
-| coverage (lines, branches) | 90% each | 98.9%, 97.3% | CI run at 453556e |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | CI run at 453556e |
-| placed instances (plan) | about 49,000 | 242,208 cells synthesized | r07 |
-| placed setup WNS at SS | about -47 ps or better | -294.1 ps (TNS -604 ns) | r07 |
-| setup WNS at SS after the clock tree | 0 | -343.8 ps, hold +9.8 ps | r07 |
-| outline | 4:1 strip, 54% utilization | 552.5 x 139.9 um die, 51.5% after the tree | r05 |
-| global route overflow | none | 0 | r06 |
-| clock insertion delay, port-register skew | within 5% of the period of the mean | 279 / 419 / 478 ps, 39.1 ps | r05 |
-| scan chains | 20, within 8 flops, hops at most 40 um | 20 of 1,227 to 1,232, longest hop 35.7 um | r04 |
-| SLVT share | at most 35% | 21.2% of standard cells | r04 |
-| sign-off (every check) | SIGNOFF PASS | not yet run on a routed database | |
+| output rate (workload, 512-pixel rows) | at least 62.2 Mpixel/s | 66.28 Mpixel/s | bench, CI at 3703d11 |
+| BIST cycles, all 10 macros | at most 4,000 | 2,569 (RTL), 2,566 (gate netlist after global route) | bench, r08 |
+| BIST per-macro fail flag and first failing address | shown on the gate netlist | both injected faults found | r08 |
+| testbench runs | all pass | 11 of 11 | CI at 3703d11 |
+| coverage (lines, branches) | 90% each | 98.9%, 97.3% | CI at 3703d11 |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | CI at 3703d11 |
+| placed instances (plan) | about 49,000 | 242,208 cells synthesized | r08 |
+| placed setup WNS at SS | about -47 ps or better | -295.0 ps (TNS -590 ns) | r08 |
+| setup WNS at SS after the tree, after global route | 0 | -337.5 ps, -353.1 ps | r08 |
+| hold WNS, worst of SS and FF, after global route | 0 or better | +10.0 ps | r08 |
+| outline | 4:1 strip, 54% utilization | 551.0 x 139.9 um die, 51.7% after global route | r08 |
+| global route overflow | none | 0 | r08 |
+| detailed route | no violation | 61 router violations when stopped | r08 |
+| clock insertion delay (core_clk), global skew | measured | 312 / 435 / 475 ps, 163 ps | r08 |
+| port registers against the mean clock arrival | within 5% of the period or 30 ps | 46.5 ps worst | r08 |
+| scan chains | 20, within 8 flops, hops at most 40 um | 20 of 1,414 to 1,419, longest hop 35.7 um | r08 |
+| scan shift through every chain | all pass | 20 of 20 after global route | r08 |
+| no control output unknown after reset (four-state) | pass | pass after global route | r08 |
+| SLVT share | at most 35% | 21.7% of standard cells | r08 |
+| static IR drop, DRC, LVS, sign-off timing | SIGNOFF PASS | not reached | |
 
 Figures come from the commit that adds the run record in `runs/`. r07 and r08 ran on the RTL of commit
-453556e, which is the frozen RTL.
+453556e, which is the frozen RTL, and r08 on that commit as a whole. The port-register row passes if its
+limit reads as 5% of the period (47.2 ps) and fails by 16.5 ps if it reads as 30 ps.
 
 ## RTL freeze
 
@@ -52,11 +60,13 @@ from a report, a review finding or a failing test, and names it in its commit.
   units and a reciprocal, which the 48-cycle solve with two contexts needs), the moment accumulator that adds
   one tap a cycle into 21 sums, and a steering unit in every lane make up most of it. `LANES` is 4, the
   smaller of the two allowed values.
-- **Timing.** Placed WNS is -294 ps at SS after three rounds of RTL and synthesis work (r04, r07 and its
+- **Timing.** Placed WNS is -295 ps at SS after three rounds of RTL and synthesis work (r04, r07 and its
   intermediate runs). What is left is a flat spread in the solver's multiply stages, the reciprocal, the
   weight product behind the SRAM, the steering divider and the converter. The solver cannot take another
   stage per unit inside the 48-cycle solve, so closing it needs a change of architecture (more solver
   latency, a third context or a second solver), which needs its own review.
+- **Layout.** The router needs about 40 GB at 10 threads and must have the machine to itself (r08). The
+  core is now sized for 54% from r08's measured growth, and the IR feed points follow the new die.
 
 ## Use
 
