@@ -378,8 +378,9 @@ edges.
   synchronizers. ``core_clk`` at the middle of the south edge, with ``core_rst_n`` beside it, because the
   core reset gates ``s_axis_tready`` at the west edge and ``m_axis_tvalid`` at the east edge in the same
   cycle. The output assembler is placed at the east edge, next to its ports.
-* Macros. Against the north edge, on the manufacturing grid, with halos for the power straps and
-  keep-outs over the pin channels. Macros block M1 to M4, so buses cross them on M5 to M7.
+* Macros. Against the north edge, with halos for the power straps and keep-outs over the pin channels.
+  Each stands on a multiple of 0.048 um, so that its M4 pins lie on the M4 tracks. Macros block M1 to
+  M4, so buses cross them on M5 to M7.
 * Clock. A trunk of our own along the centre line of the strip from the middle of the south edge, with
   one branch for each lane slice and one for the west end. The tree builder finishes below the branch
   taps. SRAM clock pins join the register tree.
@@ -400,10 +401,12 @@ the centre line, below the SRAM row, and is estimated on M5.
 
 A gated branch is deeper than a free one by the gate and the tree behind it, and the far slices are
 deeper than the near ones by the trunk. So the mean register latency of each branch is measured at SS
-after the tree is built, and each early branch gets delay buffers in front of its branch buffer until
-every branch lies within a few picoseconds of the latest. SRAM clock pins leave the net while the tree
-is built, so that the tree builder does not give them a macro tree of their own, and then join the
-nearest leaf net of their slice's free branch. ``scan_en`` reaches every scan flop and clock gate. It
+after the tree is built, and each early branch gets whole delay buffers (about 19 ps each) in front of
+its branch buffer until every branch lies within one buffer of the latest. SRAM clock pins leave the net
+while the tree is built, so that the tree builder does not give them a macro tree of their own. Each SRAM
+then gets a clock buffer of its own in its pin channel, fed from the net one level above the nearest leaf
+of its slice's free branch, so that it stands in for a leaf buffer and the SRAM is clocked with its
+flops. ``scan_en`` reaches every scan flop and clock gate. It
 gets the same trunk, and a grid of bin buffers in every slice in place of a tree. The constraints are
 read again once the tree is built, so that the port budgets count from the mean register latency.
 
