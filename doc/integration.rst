@@ -44,8 +44,12 @@ Hand-off views
 without supplies, an abstract LEF, one Liberty timing model for each of SS and FF (each written in a
 session with only its own corner's libraries, and from the functional constraints without a driving
 cell), SPEF, the four mode SDC files, the scan chain description and the test-port description. The mode
-SDC files source the sign-off command's ``sdc.tcl`` for the mean clock arrival, which the chip team
-replaces with its own port budgets. The timing models are for the functional mode only.
+SDC files in ``sdc/`` are the project's sources, which read the sign-off command's ``sdc.tcl`` for the mean
+clock arrival. Beside them, ``sdc/huckaback_skr_MODE_CORNER.sdc`` is each mode read on the final database
+at SS and at FF and written back by ``write_sdc``: every port budget is a number, taken against the clock
+pin of a register whose arrival is the mean (``-reference_pin``), so that these files need only the
+netlist. The chip team replaces the port budgets with its own. The timing models are for the functional
+mode only.
 
 Software
 --------

@@ -199,4 +199,7 @@ handoff: $(HANDOFF_DB) $(HANDOFF_GDS)
 	SCAN_DB=$(HANDOFF_DB) SCAN_OUT=$(HANDOFF_DIR)/scan_chains.txt $(OPENROAD) -log $(HANDOFF_DIR)/scan_chains.log $(ROOT)/scripts/scan_chains.tcl
 	$(PYTHON) $(ROOT)/scripts/test_port.py $(RTL_DIR)/skr_tap.sv $(HANDOFF_DIR)/test_port.txt --lanes $(LANES) --json $(HANDOFF_DIR)/test_port.json
 	cp $(addprefix $(ROOT)/constraints/,func.sdc shift.sdc capture.sdc bist.sdc) $(HANDOFF_DIR)/sdc/
+	for corner in ss ff; do for mode in func shift capture bist; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(HANDOFF) -log $(HANDOFF_DIR)/sdc_$${mode}_$$corner.log $(FLOW)/handoff.tcl || exit 1; \
+	done; done
 	$(if $(HANDOFF_GDS),cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(TOP).gds)

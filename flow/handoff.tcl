@@ -80,14 +80,34 @@ sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
 read_spef $spef
 sta::set_path_divider /
 
+# With the tree built, the core_clk port drives only its root buffer.
+set clock_tree_built [expr {[llength [[[$block findBTerm core_clk] getNet] getITerms]] <= 2}]
+
+# RESOLVED MODE CONSTRAINTS
+# A session with HANDOFF_MODE reads that mode's SDC on this corner's
+# parasitics and writes it back with every port budget as a number, so that
+# the chip team can read it without the sign-off command's sdc.tcl.
+if {[info exists ::env(HANDOFF_MODE)]} {
+  set mode $::env(HANDOFF_MODE)
+  if {$mode ni {func shift capture bist}} { error "handoff: unknown mode $mode" }
+  read_sdc $::env(ROOT)/constraints/$mode.sdc
+  if {$clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  } else {
+    puts "handoff: no clock tree, clocks stay ideal"
+  }
+  file mkdir $out/sdc
+  write_sdc -no_timestamp $out/sdc/${top}_${mode}_$corner.sdc
+  puts "handoff: wrote $out/sdc/${top}_${mode}_$corner.sdc"
+  exit
+}
+
 # CONSTRAINTS
 # Functional mode, without set_driving_cell, since write_timing_model would
 # count the clock port's driving cell into every arc. The SPEF is read again
 # after the SDC, because the timer keeps the net models it reduced while the
 # port budgets measured the clock arrival, and set_load does not reach them.
 
-# With the tree built, the core_clk port drives only its root buffer.
-set clock_tree_built [expr {[llength [[[$block findBTerm core_clk] getNet] getITerms]] <= 2}]
 file mkdir $out/work
 set source [open $::env(ROOT)/constraints/func.sdc]
 set sdc [open $out/work/func_model_$corner.sdc w]
