@@ -187,16 +187,41 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # PORTS
-# Each chain's input and output ports stand side by side on the M5 tracks
-# west and east of the riser.
+# The chains' ports stand on the M5 tracks west of the riser, inside the die
+# like core_clk, each chain's output beside its input, 0.192 um apart (the
+# pin placer's minimum distance), on the first free tracks westward. A track
+# that close to a pin that the floorplan already placed on the south edge is
+# skipped. With the core of r09 the register port's pins begin 2 um east of
+# the riser; the outputs had stood there, one on a register pin's track, and
+# global routing stopped (GRT-0080).
 proc track {x} { return [expr {round(($x - 0.012) / 0.048) * 0.048 + 0.012}] }
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set offset [expr {0.384 * ($chain + 1)}]
-  place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list [track [expr {$riser_x - $offset}]] 0.0] \
-    -pin_size {0.024 0.096}
-  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [track [expr {$riser_x + $offset}]] 0.0] \
-    -pin_size {0.024 0.096}
+set taken {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMin] > round(0.2 * $dbu)} continue
+      lappend taken [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
 }
+proc free_track {x} {
+  while 1 {
+    set clear 1
+    foreach other $::taken {
+      if {abs($other - $x) < 0.19} { set clear 0; break }
+    }
+    if {$clear} { lappend ::taken $x; return $x }
+    set x [track [expr {$x - 0.192}]]
+  }
+}
+set x [track [expr {$riser_x - 0.192}]]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set x [free_track $x]
+  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list $x 0.048] -pin_size {0.024 0.096}
+  set x [free_track $x]
+  place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list $x 0.048] -pin_size {0.024 0.096}
+}
+if {$x < 2.0 || $x > $third} { error "stitch: scan ports leave the west third of the south edge (x = $x um)" }
 
 # The RTL ties scan outputs low. Free each port from its tie before the chain
 # end takes it, and remove the buffers and ties left without a load.
