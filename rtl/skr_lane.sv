@@ -203,11 +203,14 @@ module skr_lane #(
   // CLOCK GATE
   // The gated logic must see exactly the running cycles, because the solver
   // follows a static schedule and a context may be in flight when the lane stops.
+  // It also sees every cycle of reset: its registers are reset synchronously,
+  // and with the clock stopped they would keep their power-up state, such as
+  // a table read in flight that takes the table port from the register port.
   logic gclk;
 
   skr_clock_gate u_gate (
     .clk         (clk),
-    .enable      (running),
+    .enable      (running || !rst_n),
     .test_enable (test_enable),
     .gclk        (gclk)
   );

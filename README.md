@@ -49,7 +49,14 @@ limit reads as 5% of the period (47.2 ps) and fails by 16.5 ps if it reads as 30
 ## RTL freeze
 
 The RTL is frozen at commit 453556e (the lane pipelining of r07). From there on an RTL change needs a reason
-from a report, a review finding or a failing test, and names it in its commit.
+from a report, a review finding or a failing test, and names it in its commit. Changes since the freeze:
+
+- The lane's clock gate also opens during reset (`skr_lane.sv`). Reason: a failing test. The sign-off
+  command's gate simulation of the synthesized netlist failed 10 of 11 runs from each of three random starts
+  (passing from all ones): the gated registers never saw a clock during reset, so a table read held over
+  from power-up took every lane's table port from the register port, and the first output beats were
+  wrong. The RTL bench from the same random starts showed the same failures, and passed all 33 runs with
+  the change.
 
 ## Open items
 
