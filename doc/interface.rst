@@ -281,3 +281,15 @@ reset              minimum                    derivation
 
 A register access may start in the first ``ctrl_clk`` cycle after ``ctrl_rst_n`` is released, and a
 stream beat in the first ``core_clk`` cycle after the core reset ends, with the outcomes above.
+
+Outside test mode the ctrl side leaves reset on ``ctrl_clk`` edges, not at the pin. Counting the rising
+``ctrl_clk`` edges after ``ctrl_rst_n`` rises, the two flops of the ctrl reset synchronizer load the
+released pin at edges 1 and 2, so the ctrl side is held in reset up to edge 2 and acts first at edge 3.
+A request that is high then, such as one raised at the release, is taken at edge 3 at the earliest, and
+its request level rises at the next edge. The core acknowledge, low by the end of a reset of the minimum
+length, rises only after the request level, and reaches the ctrl side through the two flops of the
+acknowledge synchronizer at the next two edges, which raises ``reg_ack`` at the edge after them. So
+``reg_ack`` is low from the release up to edge 7 and rises at edge 7 at the earliest, whatever the
+request, the phase of ``core_clk`` and the state of the core. If edge 1 misses setup at the first
+synchronizer flop, every step comes one edge later. In test mode the synchronizer is bypassed and the
+ctrl side leaves reset with the pin.

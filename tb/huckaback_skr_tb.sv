@@ -182,8 +182,10 @@ module huckaback_skr_tb;
   end
 
   longint core_cycles = 0;
+  real    core_rise_ns = 0.0;   // time of the last rising core_clk edge
   always @(posedge core_clk) begin
     core_cycles <= core_cycles + 1;
+    core_rise_ns = $realtime;
   end
 
   // WATCHDOG
@@ -223,6 +225,39 @@ module huckaback_skr_tb;
     end
   end
 
+  // Outside test mode the ctrl side leaves reset on the ctrl_clk edges of its synchronizer, not at the
+  // pin, so reg_ack stays low up to the seventh ctrl_clk rising edge after ctrl_rst_n rises, whatever
+  // the request and the phase of core_clk (interface.rst, Resets). No run releases ctrl_rst_n while
+  // test mode is set.
+  localparam int CTRL_RELEASE_ACK_EDGE = 7;
+  int  ctrl_release_edges = 0;      // ctrl_clk rising edges since ctrl_rst_n last rose
+  int  ctrl_release_ack_edge = 0;   // the edge after which reg_ack was first high, 0 until then
+  real ctrl_release_ns = 0.0;
+
+  always @(posedge ctrl_rst_n) begin
+    ctrl_release_edges = 0;
+    ctrl_release_ack_edge = 0;
+    ctrl_release_ns = $realtime;
+  end
+
+  always @(posedge ctrl_clk) begin
+    if (ctrl_rst_n === 1'b1 && ctrl_release_edges < 1000000) begin
+      ctrl_release_edges++;
+    end
+  end
+
+  // reg_ack changes only at rising ctrl_clk edges and when ctrl_rst_n falls, so the falling edge sees the
+  // value that the last rising edge set
+  always @(negedge ctrl_clk) begin
+    if (ctrl_rst_n === 1'b1 && reg_ack === 1'b1 && ctrl_release_ack_edge == 0) begin
+      ctrl_release_ack_edge = ctrl_release_edges;
+      if (checks_on && ctrl_release_edges < CTRL_RELEASE_ACK_EDGE) begin
+        fail($sformatf("reg_ack rose at ctrl_clk edge %0d after ctrl_rst_n rose at %0.3f ns, expected low up to edge %0d",
+                       ctrl_release_edges, ctrl_release_ns, CTRL_RELEASE_ACK_EDGE));
+      end
+    end
+  end
+
   // RESET PULSES
   int core_reset_count = 0;
   int ctrl_reset_count = 0;
@@ -239,12 +274,12 @@ module huckaback_skr_tb;
     core_reset_release_time = $realtime;
   endtask
 
-  task automatic ctrl_reset_pulse(input int cycles = 5);
+  task automatic ctrl_reset_pulse(input int cycles = 5, input real release_ns = CTRL_SKEW);
     ctrl_rst_n = 1'b0;
     ctrl_reset_count++;
     reg_req = 1'b0;
     repeat (cycles) @(posedge ctrl_clk);
-    #(CTRL_SKEW);
+    #(release_ns);
     ctrl_rst_n = 1'b1;
     ctrl_reset_release_time = $realtime;
   endtask
@@ -1674,6 +1709,8 @@ module huckaback_skr_tb;
     bit ok;
     int beats_0;
     int beats_1;
+    int ack_edge_min;
+    int ack_edge_max;
     watchdog_ns = 300000.0;
     setup(1'b1);
     load_case("reset");
@@ -1746,6 +1783,41 @@ module huckaback_skr_tb;
       join
       reg_expect(ADDR_ID, ID_VALUE, $sformatf("first read after a ctrl reset %0d cycles into a read", offset));
     end
+
+    // A read of ID raised at the release of a ctrl reset, with the reset started at a ctrl_clk edge in
+    // each eighth of the core_clk cycle and released at four points of the ctrl_clk cycle. The release
+    // check above holds reg_ack low up to edge 7, and the read must still complete with its data.
+    ack_edge_min = 1000000;
+    ack_edge_max = 0;
+    for (int bin = 0; bin < 8; bin++) begin
+      real release_ns;
+      int  edges;
+      release_ns = CTRL_SKEW + 0.8 * real'(bin % 4);
+      // at the stated periods the phase moves by 13 ps a ctrl_clk cycle, through every eighth in 73 cycles
+      edges = 0;
+      do begin
+        @(posedge ctrl_clk);
+        edges++;
+      end while (int'($floor(8.0 * ($realtime - core_rise_ns) / core_period)) != bin && edges < 200);
+      fork
+        ctrl_reset_pulse(5, release_ns);
+        begin
+          wait (ctrl_rst_n === 1'b0);
+          reg_lock();
+          reg_transfer(1'b0, ADDR_ID, '0, rdata, ok);
+          reg_unlock();
+        end
+      join
+      if (!ok || rdata !== ID_VALUE || ctrl_release_ack_edge == 0) begin
+        fail($sformatf("read of ID raised at a ctrl reset release (core phase %0d/8, %0.1f ns after the edge): %s",
+                       bin, release_ns, $sformatf("ok=%0d data %08h ack edge %0d, expected ok=1 data %08h and an ack",
+                                                  ok, rdata, ctrl_release_ack_edge, ID_VALUE)));
+      end
+      ack_edge_min = (ctrl_release_ack_edge < ack_edge_min) ? ctrl_release_ack_edge : ack_edge_min;
+      ack_edge_max = (ctrl_release_ack_edge > ack_edge_max) ? ctrl_release_ack_edge : ack_edge_max;
+    end
+    note($sformatf("reset_ctrl: reads raised at 8 ctrl reset releases acknowledged at ctrl_clk edges %0d to %0d %s",
+                   ack_edge_min, ack_edge_max, "after the release"));
 
     // the frame data path is still intact
     reg_write(ADDR_REGULARIZATION, 32'(frames[1].regularization));
