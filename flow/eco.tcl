@@ -54,8 +54,12 @@ dict for {name net} $changed {
 }
 puts "eco: [dict size $changed] nets rerouted"
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+# A detailed_route call on a routed block starts again at iteration 0 over the
+# whole block: on the platform's example design a second call, with nothing
+# changed, ran four iterations in half the first call's time. So it stops
+# after iteration 8 for the same reason as the detailed route stage.
 if {[dict size $changed]} {
-  detailed_route -droute_end_iter 64 -output_drc $build/eco_drc.rpt -verbose 1
+  detailed_route -droute_end_iter 8 -output_drc $build/eco_drc.rpt -verbose 1
 }
 
 write_db $build/eco.odb
