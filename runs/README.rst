@@ -15,11 +15,13 @@ r04    output flag reset, gated scan_out    detailed placement  -520.1    -3,560
 r05    clock tree trial, buffer removal     clock tree          -497.2    -3,616      +9.7 ps   n/a       n/a   52% of core
 r06    first global and detailed route      global route        -556.5    -3,792      -43.8 ps  0         n/a   50% of core
 r07    lane pipelining, one ABC round       clock tree          -343.8    -736        +9.8 ps   n/a       n/a   52% of core
-r08    release run at 453556e           detailed route      -353.1    -918        +10.0 ps  0         61    52% of core
+r08    release run at 453556e               detailed route      -353.1    -918        +10.0 ps  0         61    52% of core
+r09    release run at 31cc7b7               detailed route      -348.3    -822        +9.4 ps   0         73    54% of core
 =====  ===================================  ==================  ========  ==========  ========  ========  ====  ===============
 
 Placed figures before the tree use ideal clocks; from the tree on, clocks are propagated. r05's removal of
 the synthesis buffers gave -840.4 ps at detailed placement and was reverted. r06's detailed route stopped
 on the SRAM pins (DRT-0255), so it has no DRC count. r07's WNS at detailed placement was -294.1 ps (TNS
--604 ns). r08's slack is at global route after repair, and its DRC count is the router's own in its 12th
-iteration, when the kernel stopped it for want of memory.
+-604 ns). r08's and r09's slack is at global route after repair, and their DRC counts are the router's own when
+the kernel stopped them for want of memory in a stubborn-tiles iteration (r08 in its 12th iteration, r09
+in its 9th, with 73 left after its 8th).
