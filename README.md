@@ -7,44 +7,48 @@ gradient covariance. The block is one flat level in ASAP7 with its core clock at
 256x32 SRAMs (six line buffers and one kernel-profile table in each of four lanes), a register port on its own
 clock and an IEEE 1149.1 test port with memory BIST and scan.
 
-![Global route of run r08](doc/layout.png)
+![Global route of run r09](doc/layout.png)
 
-The picture is the global route of run r08: the line buffers in mirrored pairs at the west end, the four
+The picture is the global route of run r09: the line buffers in mirrored pairs at the west end, the four
 lane tables against the north edge, one in each lane slice.
 
-The design is **not signed off**. The RTL is complete, passes its testbench and is frozen (see below). The
-first release run from a clean checkout (r08) reached the last iterations of detailed routing, with 61
-router violations left, when the machine ran out of memory, so there is no GDS or sign-off verdict yet.
-Placed timing is 295 ps short of its bar, and the design is five times its size estimate.
+The design is **not signed off**. The RTL is complete, passes its testbench and is frozen (see below). Both
+release runs from a clean checkout (r08 at 453556e, r09 at 31cc7b7) stopped in detailed routing when the
+router's first stubborn-tiles iterations grew past the machine's 48 GB, r09 with 73 router violations left
+after its 8th iteration, so there is no GDS or sign-off verdict yet. Detailed routing now stops after
+iteration 8 (commit 2d5e855) so that the next run reaches GDS and the sign-off command; that run has not
+been made. Placed timing is 295 ps short of its bar, and the design is five times its size estimate.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| output rate (workload, 512-pixel rows) | at least 62.2 Mpixel/s | 66.28 Mpixel/s | bench, CI at 3703d11 |
-| BIST cycles, all 10 macros | at most 4,000 | 2,569 (RTL), 2,566 (gate netlist after global route) | bench, r08 |
-| BIST per-macro fail flag and first failing address | shown on the gate netlist | both injected faults found | r08 |
-| testbench runs | all pass | 11 of 11 | CI at 3703d11 |
-| coverage (lines, branches) | 90% each | 98.9%, 97.3% | CI at 3703d11 |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | CI at 3703d11 |
-| placed instances (plan) | about 49,000 | 242,208 cells synthesized | r08 |
-| placed setup WNS at SS | about -47 ps or better | -295.0 ps (TNS -590 ns) | r08 |
-| setup WNS at SS after the tree, after global route | 0 | -337.5 ps, -353.1 ps | r08 |
-| hold WNS, worst of SS and FF, after global route | 0 or better | +10.0 ps | r08 |
-| outline | 4:1 strip, 54% utilization | 551.0 x 139.9 um die, 51.7% after global route | r08 |
-| global route overflow | none | 0 | r08 |
-| detailed route | no violation | 61 router violations when stopped | r08 |
-| clock insertion delay (core_clk), global skew | measured | 312 / 435 / 475 ps, 163 ps | r08 |
-| port registers against the mean clock arrival | within 5% of the period or 30 ps | 46.5 ps worst | r08 |
-| scan chains | 20, within 8 flops, hops at most 40 um | 20 of 1,414 to 1,419, longest hop 35.7 um | r08 |
-| scan shift through every chain | all pass | 20 of 20 after global route | r08 |
-| no control output unknown after reset (four-state) | pass | pass after global route | r08 |
-| SLVT share | at most 35% | 21.7% of standard cells | r08 |
+| output rate (workload, 512-pixel rows) | at least 62.2 Mpixel/s | 66.28 Mpixel/s | bench, CI at ef309f3 |
+| BIST cycles, all 10 macros | at most 4,000 | 2,569 (RTL), 2,566 (gate netlist after global route) | bench, r09 |
+| BIST per-macro fail flag and first failing address | shown on the gate netlist | both injected faults found (after global route) | r09 |
+| testbench runs | all pass | 11 of 11 | CI at ef309f3 |
+| coverage (lines, branches) | 90% each | 98.9%, 97.3% | CI at ef309f3 |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | CI at ef309f3 |
+| placed instances (plan) | about 49,000 | 242,957 cells synthesized | r09 |
+| placed setup WNS at SS | about -47 ps or better | -294.8 ps (TNS -548 ns) | r09 |
+| setup WNS at SS after the tree, after global route | 0 | -324.8 ps, -348.3 ps | r09 |
+| hold WNS, worst of SS and FF, after global route | 0 or better | +9.4 ps | r09 |
+| outline | 4:1 strip, 54% utilization | 540.4 x 137.2 um die, 53.9% after global route | r09 |
+| global route overflow | none | 0 | r09 |
+| detailed route | no violation | 73 router violations after iteration 8 (M3: 35 spacing, 38 shorts), then out of memory | r09 |
+| clock insertion delay (core_clk), global skew | measured | 304.9 / 431.7 / 466.7 ps, 161.8 ps | r09 |
+| port registers against the mean clock arrival | within 5% of the period or 30 ps | 31.9 ps worst | r09 |
+| scan chains | 20, within 8 flops, hops at most 40 um | 20 of 1,413 to 1,418, longest hop 36.7 um | r09 |
+| scan shift through every chain | all pass | 20 of 20 after global route | r09 |
+| no control output unknown after reset (four-state) | pass | pass after global route | r09 |
+| SLVT share | at most 35% | 21.6% of standard cells | r09 |
 | static IR drop, DRC, LVS, sign-off timing | SIGNOFF PASS | not reached | |
 
-Figures come from the commit that adds the run record in `runs/`. r07 and r08 ran on the RTL of commit
-453556e, which is the frozen RTL, and r08 on that commit as a whole. The port-register row passes if its
-limit reads as 5% of the period (47.2 ps) and fails by 16.5 ps if it reads as 30 ps.
+Each figure names its run; the run records in `runs/` give the commit each run was made from. r08 ran on
+commit 453556e, the frozen RTL, and r09 on commit 31cc7b7, the frozen RTL with the one change listed below.
+The own checks of r09 ran on its global-route database, since no run has a routed one. CI rows come from
+`make test` on commit ef309f3. The port-register row passes if its limit reads as 5% of the period (47.2
+ps) and fails by 1.9 ps if it reads as 30 ps.
 
 ## RTL freeze
 
@@ -72,8 +76,12 @@ from a report, a review finding or a failing test, and names it in its commit. C
   weight product behind the SRAM, the steering divider and the converter. The solver cannot take another
   stage per unit inside the 48-cycle solve, so closing it needs a change of architecture (more solver
   latency, a third context or a second solver), which needs its own review.
-- **Layout.** The router needs about 40 GB at 10 threads and must have the machine to itself (r08). The
-  core is now sized for 54% from r08's measured growth, and the IR feed points follow the new die.
+- **Layout.** The detailed router holds about 31 GB at 8 threads through its first nine iterations, and
+  its first stubborn-tiles iteration grows past the machine's 48 GB (r08, r09). The flow now stops detailed
+  routing after iteration 8 and leaves what remains (73 violations on M3 in r09) to the sign-off
+  command's listing; where they lie is not known yet, since no run wrote its violation report. The core is
+  sized for 54% from r08's measured growth (54% after r09's clock tree), and the IR feed points follow
+  the new die.
 
 ## Use
 
