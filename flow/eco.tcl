@@ -11,55 +11,43 @@ read_spef -corner ff $build/droute.spef
 report_timing_summary routed
 
 # REPAIR
-# The last hold misses are repaired on the routed database. Setup misses are
-# left alone here: they lie in the RTL, and a routed database gives the
-# resizer too little room to close them. Every cell that repair leaves
-# alone is locked, so legalization moves only new and resized cells.
+# The last hold misses are repaired by threshold-voltage swaps only, which
+# leave every cell where it is and every wire as it was. Repair by new hold
+# buffers would need a new detailed route: a detailed_route call on a routed
+# block starts again at iteration 0 over the whole block (seen on the
+# platform's example design), and r09's detailed route of this block took
+# 2 h 20 min at 8 threads, so that is not a last step. Setup misses are left
+# alone here: they lie in the RTL, and a routed database gives the resizer
+# too little room to close them.
+source $::env(FLOW)/vt_swap.tcl
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-global_route -start_incremental
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+hold_vt_swap 5 20 4 $build/eco_swaps.rpt
 
-set locked {}
+# Every cell stands where it stood, and a changed master is the same cell in
+# another flavour, with the same outline and pins: otherwise the stage fails,
+# since the routed wires would no longer fit.
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+  if {![dict exists $before $name]} { error "eco: new instance $name" }
+  lassign [dict get $before $name] master location orient
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} { error "eco: $name moved" }
+  set now [[$inst getMaster] getName]
+  if {$now eq $master} continue
+  if {![vt_same_footprint $master $now]} { error "eco: $name changed from $master to $now, another footprint" }
+  incr swapped
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-
-# REROUTE
-# The nets of every new, resized or moved cell lose their wires and are
-# routed again. The rest keep theirs. With nothing changed, the routed
-# database passes through as it is.
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set changed [$net getName] $net
-  }
-}
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $changed] nets rerouted"
-global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-# A detailed_route call on a routed block starts again at iteration 0 over the
-# whole block: on the platform's example design a second call, with nothing
-# changed, ran four iterations in half the first call's time. So it stops
-# after iteration 8 for the same reason as the detailed route stage.
-if {[dict size $changed]} {
-  detailed_route -droute_end_iter 8 -output_drc $build/eco_drc.rpt -verbose 1
-}
+if {[llength [$block getInsts]] != [dict size $before]} { error "eco: instances removed" }
+puts "eco: $swapped cells changed flavour, none moved, no wire touched"
 
 write_db $build/eco.odb
+
+# TIMING AFTER THE ECO
+# Read again in a session of its own, from the written database and the same
+# SPEF, so that the figures do not depend on this session's incremental
+# updates.
+exec openroad -exit -no_init -threads $::env(THREADS) -log $build/eco_report.log \
+  $::env(FLOW)/eco_report.tcl >@ stdout 2>@ stderr

@@ -1,0 +1,162 @@
+# THRESHOLD-VOLTAGE SWAPS ON A ROUTED DATABASE
+# The platform's RVT, LVT and SLVT cells of one function and drive share one
+# outline and one pin geometry; only the implant differs. A swap between
+# flavours changes delay without moving a cell or a wire, so it needs no new
+# routing. Every swap is checked against that: a pair whose outline or pin
+# shapes differ is never swapped.
+
+proc vt_slower {name} {
+  if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower]} { return $slower }
+  if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]} { return $slower }
+  return ""
+}
+
+proc master_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        set lname [expr {$layer eq "NULL" ? "-" : [$layer getName]}]
+        lappend boxes [list $lname [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shapes [list [$mterm getName] [lsort $boxes]]
+  }
+  return [lsort $shapes]
+}
+
+proc vt_same_footprint {from to} {
+  global vt_footprint_cache
+  set key "$from $to"
+  if {![info exists vt_footprint_cache($key)]} {
+    set db [ord::get_db]
+    set m1 [$db findMaster $from]
+    set m2 [$db findMaster $to]
+    set vt_footprint_cache($key) [expr {$m1 ne "NULL" && $m2 ne "NULL"
+      && [master_shapes $m1] eq [master_shapes $m2]}]
+  }
+  return $vt_footprint_cache($key)
+}
+
+# Cells that time as registers or clock gates: a path's launch ends at the
+# last of them before its endpoint.
+proc vt_is_sequential {master} {
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG|fakeram)} $master]
+}
+
+# HOLD
+# Each pass takes every endpoint whose hold slack (worst of the loaded
+# corners) is under the margin, and on its path swaps the one data cell with
+# the most setup slack at its output to the next slower flavour. The launch
+# register counts as a data cell, since a scan hop may have no other. A swap
+# that leaves less than setup_floor of setup slack at that output is undone.
+# Clock-network cells, before the launch register, are never touched.
+proc hold_vt_swap {margin setup_floor max_passes report} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set out [open $report w]
+  puts $out "# Hold repair by threshold-voltage swap: margin $margin ps, setup floor $setup_floor ps"
+  puts $out "# pass instance from to setup_slack_before setup_slack_after hold_endpoint hold_slack"
+  set total 0
+  set undone 0
+  for {set pass 1} {$pass <= $max_passes} {incr pass} {
+    set ends [find_timing_paths -path_delay min -slack_max $margin \
+      -group_path_count 100000 -endpoint_path_count 1]
+    puts "hold_vt_swap: pass $pass, [llength $ends] endpoints under $margin ps"
+    if {[llength $ends] == 0} break
+    # The paths are read out by name first: a swap retimes the design and
+    # leaves the path objects of this search invalid.
+    set records {}
+    foreach pe $ends {
+      set path [$pe path]
+      set pins [$path pins]
+      set endpoint [get_full_name [$path pin]]
+      if {[get_full_name [lindex $pins 0]] eq $endpoint} { set pins [lreverse $pins] }
+      set drivers {}
+      foreach pin [lrange $pins 0 end-1] {
+        if {[$pin is_top_level_port] || ![$pin is_driver]} continue
+        set iname [get_full_name [$pin instance]]
+        set master [get_property [get_cells $iname] ref_name]
+        # Everything up to the launch register is clock network.
+        if {[vt_is_sequential $master]} { set drivers {} }
+        lappend drivers [list [get_full_name $pin] $iname $master]
+      }
+      lappend records [list $endpoint [sta::time_sta_ui [$pe slack]] $drivers]
+    }
+    set touched [dict create]
+    set swaps 0
+    set pass_swaps {}
+    set wns_before [worst_slack -min]
+    foreach record $records {
+      lassign $record endpoint hold drivers
+      set best ""
+      set best_slack -1e30
+      foreach driver $drivers {
+        lassign $driver pname iname from
+        if {[dict exists $touched $iname]} continue
+        if {[regexp {^(ICG|fakeram|DLL|DHL)} $from]} continue
+        set to [vt_slower $from]
+        if {$to eq "" || ![vt_same_footprint $from $to]} continue
+        set setup [get_property [get_pins $pname] slack_max]
+        if {$setup eq "" || $setup < $setup_floor} continue
+        if {$setup > $best_slack} {
+          set best [list $pname $iname $from $to]
+          set best_slack $setup
+        }
+      }
+      if {$best eq ""} continue
+      lassign $best pname iname from to
+      dict set touched $iname 1
+      # A register is also a capture point, and its flavour sets its own hold
+      # time: the hold slack at each of its inputs may not fall below the
+      # margin, or below where it was.
+      set inputs {}
+      if {[vt_is_sequential $from]} {
+        foreach ipin [get_pins -of_objects [get_cells $iname] -filter "direction == input"] {
+          set before [get_property $ipin slack_min]
+          if {$before ne ""} { lappend inputs [list $ipin [expr {min($before, $margin)}]] }
+        }
+      }
+      replace_cell $iname $to
+      set after [get_property [get_pins $pname] slack_max]
+      set worse 0
+      foreach input $inputs {
+        lassign $input ipin floor
+        set now [get_property $ipin slack_min]
+        if {$now ne "" && $now < $floor} { set worse 1 }
+      }
+      if {$after < $setup_floor || $worse} {
+        replace_cell $iname $from
+        incr undone
+        puts $out "$pass $iname $from $to [format %.1f $best_slack] [format %.1f $after] $endpoint [format %.1f $hold] undone"
+        continue
+      }
+      incr swaps
+      lappend pass_swaps [list $iname $from]
+      puts $out "$pass $iname $from $to [format %.1f $best_slack] [format %.1f $after] $endpoint [format %.1f $hold]"
+    }
+    # A pass that leaves the worst hold slack below where it began is undone
+    # as a whole, and repair stops there.
+    set wns_after [worst_slack -min]
+    if {$swaps && $wns_after < $wns_before && $wns_after < $margin} {
+      foreach swap [lreverse $pass_swaps] { replace_cell {*}$swap }
+      puts $out "# pass $pass undone: worst hold slack [format %.1f $wns_before] -> [format %.1f $wns_after] ps, now [format %.1f [worst_slack -min]] ps"
+      puts "hold_vt_swap: pass $pass undone (worst hold [format %.1f $wns_before] -> [format %.1f $wns_after] ps)"
+      break
+    }
+    incr total $swaps
+    puts "hold_vt_swap: pass $pass swapped $swaps cells, worst hold [format %.1f $wns_before] -> [format %.1f $wns_after] ps"
+    if {$swaps == 0} break
+  }
+  set left [find_timing_paths -path_delay min -slack_max $margin \
+    -group_path_count 100000 -endpoint_path_count 1]
+  puts $out "# swapped $total, undone $undone, endpoints still under $margin ps: [llength $left]"
+  foreach pe $left {
+    puts $out "# left [get_full_name [[$pe path] pin]] [format %.1f [sta::time_sta_ui [$pe slack]]]"
+  }
+  close $out
+  puts "hold_vt_swap: $total cells swapped, $undone undone, [llength $left] endpoints still under $margin ps"
+  return [llength $left]
+}
