@@ -36,6 +36,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted by the flow after global placement"
 
+# The scan stitching puts a DLLx1 lockup latch wherever a chain changes
+# clock domain, as the requirements ask; r10's sign-off run listed all 178
+# of them as unlisted latches.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches that the scan stitching inserts where a chain changes clock domain, as the requirements ask; each sits only between two scan cells of one chain"
+
 # PORT BUDGETS OUTSIDE THEIR LOCKED MODES
 # The locked limits time the scan ports in shift only and the functional ports
 # outside shift only. Every port still carries a delay in every mode, so these
