@@ -17,6 +17,7 @@ r06    first global and detailed route      global route        -556.5    -3,792
 r07    lane pipelining, one ABC round       clock tree          -343.8    -736        +9.8 ps   n/a       n/a   52% of core
 r08    release run at 453556e               detailed route      -353.1    -918        +10.0 ps  0         61    52% of core
 r09    release run at 31cc7b7               detailed route      -348.3    -822        +9.4 ps   0         73    54% of core
+r10    release run at dc3626c, ECO 48315d8  ECO (routed)        -338.9    -648        -4.2 ps   0         73    54% of core
 =====  ===================================  ==================  ========  ==========  ========  ========  ====  ===============
 
 Placed figures before the tree use ideal clocks; from the tree on, clocks are propagated. r05's removal of
@@ -24,4 +25,6 @@ the synthesis buffers gave -840.4 ps at detailed placement and was reverted. r06
 on the SRAM pins (DRT-0255), so it has no DRC count. r07's WNS at detailed placement was -294.1 ps (TNS
 -604 ns). r08's and r09's slack is at global route after repair, and their DRC counts are the router's own when
 the kernel stopped them for want of memory in a stubborn-tiles iteration (r08 in its 12th iteration, r09
-in its 9th, with 73 left after its 8th).
+in its 9th, with 73 left after its 8th). r10's slack is on the extracted SPEF of its routed wires after the
+ECO stage, and its DRC count is the router's after iteration 8, where the flow now stops it; its
+utilization is the fill stage's on a copy of the ECO database.
