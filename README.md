@@ -7,17 +7,22 @@ gradient covariance. The block is one flat level in ASAP7 with its core clock at
 256x32 SRAMs (six line buffers and one kernel-profile table in each of four lanes), a register port on its own
 clock and an IEEE 1149.1 test port with memory BIST and scan.
 
-![Global route of run r09](doc/layout.png)
+![Detailed route of run r10](doc/layout.png)
 
-The picture is the global route of run r09: the line buffers in mirrored pairs at the west end, the four
-lane tables against the north edge, one in each lane slice.
+The picture is the detailed route of run r10 after the router's iteration 8: the line buffers in mirrored
+pairs at the west end, the four lane tables against the north edge, one in each lane slice.
 
-The design is **not signed off**. The RTL is complete, passes its testbench and is frozen (see below). Both
-release runs from a clean checkout (r08 at 453556e, r09 at 31cc7b7) stopped in detailed routing when the
-router's first stubborn-tiles iterations grew past the machine's 48 GB, r09 with 73 router violations left
-after its 8th iteration, so there is no GDS or sign-off verdict yet. Detailed routing now stops after
-iteration 8 (commit 2d5e855) so that the next run reaches GDS and the sign-off command; that run has not
-been made. Placed timing is 295 ps short of its bar, and the design is five times its size estimate.
+The design is **not signed off**. The RTL is complete, passes its testbench and is frozen (see below). The
+first two release runs (r08, r09) stopped in detailed routing when the router's first stubborn-tiles
+iteration grew past the machine's 48 GB. The third (r10, from a clean clone of dc3626c, with the new ECO
+stage of 48315d8 pulled in before that stage began) wrote the first routed database: detailed routing
+stopped after iteration 8 with 73 violations, all on M3 against VDD or VSS, and routed setup WNS is
+-338.9 ps with hold at -4.2 ps on one scan hop. Its fill stage then stopped (DPL-0050, fixed in 2620558)
+and was started again; fill, GDS and the feed-point check passed, and the sign-off command's first
+results on the final database pass design, bench, coverage, placement, antenna and equivalence
+(runs/r10). Its verdict and the own checks on a final database are not yet recorded, so there is no
+sign-off verdict yet. Placed timing is 295 ps short of its bar, and
+the design is five times its size estimate.
 
 ## Targets and results
 
@@ -31,11 +36,13 @@ been made. Placed timing is 295 ps short of its bar, and the design is five time
 | mutants caught (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | CI at ef309f3 |
 | placed instances (plan) | about 49,000 | 242,957 cells synthesized | r09 |
 | placed setup WNS at SS | about -47 ps or better | -294.8 ps (TNS -548 ns) | r09 |
-| setup WNS at SS after the tree, after global route | 0 | -324.8 ps, -348.3 ps | r09 |
-| hold WNS, worst of SS and FF, after global route | 0 or better | +9.4 ps | r09 |
-| outline | 4:1 strip, 54% utilization | 540.4 x 137.2 um die, 53.9% after global route | r09 |
-| global route overflow | none | 0 | r09 |
-| detailed route | no violation | 73 router violations after iteration 8 (M3: 35 spacing, 38 shorts), then out of memory | r09 |
+| setup WNS at SS after the tree, after global route | 0 | -324.8 ps, -348.3 ps | r09 (r10 the same) |
+| setup WNS / TNS at SS, routed and extracted, after the ECO | 0 | -338.9 ps / -648 ns (flow's SDC) | r10 |
+| hold WNS, worst of SS and FF, after global route | 0 or better | +9.4 ps | r09 (r10 the same) |
+| hold WNS, worst of SS and FF, routed, after the ECO | 0 or better | -4.2 ps at one scan hop (TNS -4 ps); 12 swaps to RVT | r10 |
+| outline | 4:1 strip, 54% utilization | 540.4 x 137.2 um die, 53.9% after global route, 54% after fill | r09, r10 |
+| global route overflow | none | 0 | r09, r10 |
+| detailed route | no violation | 73 router violations after iteration 8 (M3: 39 shorts, 34 spacing, all against VDD or VSS) | r10 |
 | clock insertion delay (core_clk), global skew | measured | 304.9 / 431.7 / 466.7 ps, 161.8 ps | r09 |
 | port registers against the mean clock arrival | within 5% of the period or 30 ps | 31.9 ps worst | r09 |
 | scan chains | 20, within 8 flops, hops at most 40 um | 20 of 1,413 to 1,418, longest hop 36.7 um | r09 |
@@ -45,8 +52,10 @@ been made. Placed timing is 295 ps short of its bar, and the design is five time
 | static IR drop, DRC, LVS, sign-off timing | SIGNOFF PASS | not reached | |
 
 Each figure names its run; the run records in `runs/` give the commit each run was made from. r08 ran on
-commit 453556e, the frozen RTL, and r09 on commit 31cc7b7, the frozen RTL with the one change listed below.
-The own checks of r09 ran on its global-route database, since no run has a routed one. CI rows come from
+commit 453556e, the frozen RTL, r09 on commit 31cc7b7, the frozen RTL with the one change listed below,
+and r10 on dc3626c (the same RTL) with the ECO stage of 48315d8 and the fill of 2620558. The own checks
+of r09 ran on its global-route database; none has run on a final database yet. The routed slack rows are
+the flow's own timing on the extracted SPEF, not the sign-off command's. CI rows come from
 `make test` on commit ef309f3. The port-register row passes if its limit reads as 5% of the period (47.2
 ps) and fails by 1.9 ps if it reads as 30 ps.
 
@@ -77,11 +86,14 @@ from a report, a review finding or a failing test, and names it in its commit. C
   stage per unit inside the 48-cycle solve, so closing it needs a change of architecture (more solver
   latency, a third context or a second solver), which needs its own review.
 - **Layout.** The detailed router holds about 31 GB at 8 threads through its first nine iterations, and
-  its first stubborn-tiles iteration grows past the machine's 48 GB (r08, r09). The flow now stops detailed
-  routing after iteration 8 and leaves what remains (73 violations on M3 in r09) to the sign-off
-  command's listing; where they lie is not known yet, since no run wrote its violation report. The core is
-  sized for 54% from r08's measured growth (54% after r09's clock tree), and the IR feed points follow
-  the new die.
+  its first stubborn-tiles iteration grows past the machine's 48 GB (r08, r09). The flow stops detailed
+  routing after iteration 8 and leaves what remains to the sign-off command's listing. In r10 those are 73
+  violations on M3, each between a signal or clock net and VDD or VSS in a box one M3 track wide, spread
+  over the whole core; their size suggests the M3 landings of the supply via stacks from the M2 rails to
+  the M7 straps, which has not been checked on the database. An ECO reroute restarts detailed routing over
+  the whole block, so the ECO stage repairs hold only by threshold-voltage swaps (same outline and pins);
+  the one hold miss left (-4.2 ps, a direct scan hop) needs a buffer and a new route. The core is sized for
+  54% (54% after r10's fill), and the IR feed points follow the die.
 
 ## Use
 
