@@ -1,6 +1,9 @@
 CONFIG := signoff/huckaback_skr.toml
 SIGNOFF_OUT := build/signoff
 JOBS ?= 8
+# Threads of the sign-off command in the release run; it runs after the layout
+# is written, when the flow no longer holds the cores.
+SIGNOFF_JOBS ?= $(JOBS)
 FLOW_MAKE := $(MAKE) -f flow/Makefile THREADS=$(JOBS)
 
 .PHONY: test lock function cases synth floorplan place stitch detail cts groute droute final gds handoff flow-ci early clean picture own-checks scan-shift xprop vt-share signoff bump-sources
@@ -106,6 +109,6 @@ signoff:
 	$(FLOW_MAKE) gds
 	@status=0; \
 	$(MAKE) bump-sources || status=1; \
-	signoff run $(CONFIG) -j $(JOBS) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k own-checks OWN_DB=build/flow/6_final.odb || status=1; \
 	echo "make signoff: exit $$status"; exit $$status
