@@ -23,11 +23,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRID
 # The SRAM supply pins are M4 bars across the macro. Short M5 straps over each
-# macro cross them and climb to the M8 mesh.
+# macro cross them and climb to the M8 mesh. Where an M5 strap crosses a
+# 1.6 um M8 strap, a full via array would leave M6 and M7 landings as tall as
+# the M8 strap; the rule deck allows M6 at most 640 nm across (M6.W.2, which
+# r10's sign-off run failed over the SRAMs), so the stack takes six rows of
+# cuts, which leave M6 landings 0.422 and 0.444 um tall.
 define_pdn_grid -name sram -macro -cells fakeram7_256x32 -voltage_domains CORE \
   -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.48 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 
 pdngen
