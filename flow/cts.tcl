@@ -200,11 +200,15 @@ report_timing_summary tree
 # The port budgets follow the tree, so the constraints are read again with
 # the tree in place. Setup gets bounded passes as before the tree. Hold is
 # repaired at both corners with the shift paths in, since scan_en is free.
+# The hold margin is 20 ps: in r10 the worst hold slack went from +9.4 ps
+# after the repair at global route (10 ps margin) to -4.2 ps on the routed,
+# extracted wires, a loss of at least 13.6 ps that the routed database can
+# repair only by threshold-voltage swaps.
 set ::clock_tree_built 1
 read_sdc $::env(ROOT)/constraints/flow.sdc
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 50
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+repair_timing -hold -hold_margin 20 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -13,14 +13,14 @@ report_timing_summary "global route"
 
 # REPAIR ON ROUTED ESTIMATES
 # Hold is repaired again on the router's wires. New cells are legalized and
-# their nets routed again incrementally. The hold margin is 20 ps: in r10 the
-# worst hold slack went from +9.4 ps after this repair (at a 10 ps margin) to
-# -4.2 ps on the routed, extracted wires, a loss of at least 13.6 ps that the
-# routed database can repair only by threshold-voltage swaps.
+# their nets routed again incrementally. The margin stays at 10 ps here: with
+# incremental routing each hold buffer is routed as it goes in, and at 20 ps
+# (13,474 endpoints under it) the repair ran an hour without finishing (r11's
+# first start). The wider margin is taken at the tree instead.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 20
-repair_timing -hold -hold_margin 20 -max_buffer_percent 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/groute_congestion_repair.rpt
 estimate_parasitics -global_routing
