@@ -34,12 +34,25 @@ read_slang -D SYNTHESIS --top $top -G LANES=$::env(LANES) --keep-hierarchy --ign
 setattr -unset init
 hierarchy -check -top $top
 
+# MEMORIES
+# Register arrays become flip-flops before any optimization. Left to the memory
+# passes, u_solver.chain_flag lost the bit of its constant last element, and the
+# sign-off rtl check could no longer pair its flip-flops, or the converters
+# behind them, with the RTL's registers.
+yosys proc
+memory_map
+
 # HIERARCHY
 # Modules come out of the reader uniquified as NAME$PATH. A unit is a module
 # with no other module on its path, so every lane stays a module of its own
 # and its cells keep the lane's instance name. State machines keep their RTL
 # encoding, since the mode constraints name the test port's state bits.
 synth -top $top -nofsm -run :fine
+
+# The schedule's registered selects and direct flags hold a few identical ROM
+# columns. They keep one flip-flop each, since a merged twin leaves an RTL
+# register without a netlist partner in the sign-off rtl check.
+setattr -set keep 1 {w:*_select} {w:*_direct} %u {%ci1:+[Q]} {t:$*dff*} %i
 set modules [lsearch -all -inline -glob [tee -q -s result.string select -list-mod *] {*$*}]
 set paths {}
 foreach module $modules {
