@@ -18,6 +18,7 @@ r07    lane pipelining, one ABC round       clock tree          -343.8    -736  
 r08    release run at 453556e               detailed route      -353.1    -918        +10.0 ps  0         61    52% of core
 r09    release run at 31cc7b7               detailed route      -348.3    -822        +9.4 ps   0         73    54% of core
 r10    release run at dc3626c, ECO 48315d8  ECO (routed)        -338.9    -648        -4.2 ps   0         73    54% of core
+r11    release run at 112a2ff, c53fd01      sign-off command    -323.4    -642        -5.4 ps   0         63    56% of core
 =====  ===================================  ==================  ========  ==========  ========  ========  ====  ===============
 
 Placed figures before the tree use ideal clocks; from the tree on, clocks are propagated. r05's removal of
@@ -27,4 +28,6 @@ on the SRAM pins (DRT-0255), so it has no DRC count. r07's WNS at detailed place
 the kernel stopped them for want of memory in a stubborn-tiles iteration (r08 in its 12th iteration, r09
 in its 9th, with 73 left after its 8th). r10's slack is on the extracted SPEF of its routed wires after the
 ECO stage, and its DRC count is the router's after iteration 8, where the flow now stops it; its
-utilization is the fill stage's on a copy of the ECO database.
+utilization is the fill stage's on a copy of the ECO database. r11's slack and DRC count are taken the
+same way as r10's; its utilization is its own fill stage's, with the 17,190 hold buffers of the tree's
+20 ps hold margin.
