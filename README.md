@@ -7,22 +7,24 @@ gradient covariance. The block is one flat level in ASAP7 with its core clock at
 256x32 SRAMs (six line buffers and one kernel-profile table in each of four lanes), a register port on its own
 clock and an IEEE 1149.1 test port with memory BIST and scan.
 
-![Detailed route of run r10](doc/layout.png)
+![Detailed route of run r11](doc/layout.png)
 
-The picture is the detailed route of run r10 after the router's iteration 8: the line buffers in mirrored
+The picture is the detailed route of run r11 after the router's iteration 8: the line buffers in mirrored
 pairs at the west end, the four lane tables against the north edge, one in each lane slice.
 
-The design is **not signed off**. The RTL is complete, passes its testbench and is frozen (see below). The
-first two release runs (r08, r09) stopped in detailed routing when the router's first stubborn-tiles
-iteration grew past the machine's 48 GB. The third (r10, from a clean clone of dc3626c, with the new ECO
-stage of 48315d8 pulled in before that stage began) wrote the first routed database: detailed routing
-stopped after iteration 8 with 73 violations, all on M3 against VDD or VSS, and routed setup WNS is
--338.9 ps with hold at -4.2 ps on one scan hop. Its fill stage then stopped (DPL-0050, fixed in 2620558)
-and was started again; fill, GDS and the feed-point check passed, and the sign-off command's first
-results on the final database pass design, bench, coverage, placement, antenna and equivalence
-(runs/r10). Its verdict and the own checks on a final database are not yet recorded, so there is no
-sign-off verdict yet. Placed timing is 295 ps short of its bar, and
-the design is five times its size estimate.
+The design is **not signed off**. The RTL is complete, passes its testbench and is frozen (see below).
+The fourth release run (r11, from a clean clone of 112a2ff, with the hold-margin move of c53fd01 pulled
+in before the clock tree ran again) routed the block in 1 h 21 min with 63 router violations left, all
+on the M3 landings of the supply via stacks, and reached setup WNS -323.4 ps and hold -5.4 ps on its
+routed, extracted wires after the ECO (runs/r11). Its sign-off command ran on the final database; the
+results that had come in when this was written pass lock, design, bench, coverage, equivalence, mutants,
+gate simulation and structure (the lockup latches now listed), with size and rtl open. The rest of that run, and the own checks
+on a final database, are not recorded, so there is no sign-off verdict yet. Placed timing is 295 ps short
+of its bar, and the design is five times its size estimate.
+
+Commit 92ed56a changes synthesis so that the sign-off rtl check can pair every register with the RTL. On
+a floorplan database its netlist passes that check (r10's final netlist had 720 registers differing),
+but no routed run has used it yet.
 
 ## Targets and results
 
@@ -37,23 +39,28 @@ the design is five times its size estimate.
 | placed instances (plan) | about 49,000 | 242,957 cells synthesized | r09 |
 | placed setup WNS at SS | about -47 ps or better | -294.8 ps (TNS -548 ns) | r09 |
 | setup WNS at SS after the tree, after global route | 0 | -324.8 ps, -348.3 ps | r09 (r10 the same) |
-| setup WNS / TNS at SS, routed and extracted, after the ECO | 0 | -338.9 ps / -648 ns (flow's SDC) | r10 |
+| setup WNS at SS after the tree, after global route (r11) | 0 | -324.8 ps, -337.9 ps | r11 |
+| setup WNS / TNS at SS, routed and extracted, after the ECO | 0 | -323.4 ps / -642 ns (flow's SDC) | r11 (r10: -338.9 ps) |
 | hold WNS, worst of SS and FF, after global route | 0 or better | +9.4 ps | r09 (r10 the same) |
-| hold WNS, worst of SS and FF, routed, after the ECO | 0 or better | -4.2 ps at one scan hop (TNS -4 ps); 12 swaps to RVT | r10 |
-| outline | 4:1 strip, 54% utilization | 540.4 x 137.2 um die, 53.9% after global route, 54% after fill | r09, r10 |
-| global route overflow | none | 0 | r09, r10 |
-| detailed route | no violation | 73 router violations after iteration 8 (M3: 39 shorts, 34 spacing, all against VDD or VSS) | r10 |
+| hold WNS, worst of SS and FF, after global route (r11) | 0 or better | +10.1 ps | r11 |
+| hold WNS, worst of SS and FF, routed, after the ECO | 0 or better | -5.4 ps and -2.8 ps at two scan-in pins (TNS -8 ps); 10 swaps | r11 (r10: -4.2 ps) |
+| outline | 4:1 strip, 54% utilization | 540.4 x 137.2 um die (core 538.27 x 135.00 um); 56% after r11's fill (40,532 um2 with 17,190 hold buffers), 54% in r10 | r10, r11 |
+| global route overflow | none | 0 | r09 to r11 |
+| detailed route | no violation | 63 router violations after iteration 8 (M3: 36 shorts, 27 spacing, all on supply via-stack landings) | r11 (r10: 73) |
 | clock insertion delay (core_clk), global skew | measured | 304.9 / 431.7 / 466.7 ps, 161.8 ps | r09 |
 | port registers against the mean clock arrival | within 5% of the period or 30 ps | 31.9 ps worst | r09 |
 | scan chains | 20, within 8 flops, hops at most 40 um | 20 of 1,413 to 1,418, longest hop 36.7 um | r09 |
 | scan shift through every chain | all pass | 20 of 20 after global route | r09 |
 | no control output unknown after reset (four-state) | pass | pass after global route | r09 |
 | SLVT share | at most 35% | 21.6% of standard cells | r09 |
-| static IR drop, DRC, LVS, sign-off timing | SIGNOFF PASS | not reached | |
+| equivalence, structure, bench, mutants on the final database | pass | pass | r11 sign-off run |
+| rtl check | pass | 720 registers differ (r10's final netlist); passes on a floorplan database with 92ed56a's synthesis | r10, 92ed56a |
+| static IR drop, DRC, LVS, sign-off timing | SIGNOFF PASS | not recorded | r11 sign-off run unfinished at landing |
 
 Each figure names its run; the run records in `runs/` give the commit each run was made from. r08 ran on
 commit 453556e, the frozen RTL, r09 on commit 31cc7b7, the frozen RTL with the one change listed below,
-and r10 on dc3626c (the same RTL) with the ECO stage of 48315d8 and the fill of 2620558. The own checks
+r10 on dc3626c (the same RTL) with the ECO stage of 48315d8 and the fill of 2620558, and r11 on 112a2ff
+with c53fd01 from the clock tree on. The own checks
 of r09 ran on its global-route database; none has run on a final database yet. The routed slack rows are
 the flow's own timing on the extracted SPEF, not the sign-off command's. CI rows come from
 `make test` on commit ef309f3. The port-register row passes if its limit reads as 5% of the period (47.2
@@ -85,15 +92,18 @@ from a report, a review finding or a failing test, and names it in its commit. C
   weight product behind the SRAM, the steering divider and the converter. The solver cannot take another
   stage per unit inside the 48-cycle solve, so closing it needs a change of architecture (more solver
   latency, a third context or a second solver), which needs its own review.
-- **Layout.** The detailed router holds about 31 GB at 8 threads through its first nine iterations, and
+- **Layout.** The detailed router holds about 30 GB at 8 threads through its first nine iterations, and
   its first stubborn-tiles iteration grows past the machine's 48 GB (r08, r09). The flow stops detailed
-  routing after iteration 8 and leaves what remains to the sign-off command's listing. In r10 those are 73
-  violations on M3, each between a signal or clock net and VDD or VSS in a box one M3 track wide, spread
-  over the whole core; their size suggests the M3 landings of the supply via stacks from the M2 rails to
-  the M7 straps, which has not been checked on the database. An ECO reroute restarts detailed routing over
-  the whole block, so the ECO stage repairs hold only by threshold-voltage swaps (same outline and pins);
-  the one hold miss left (-4.2 ps, a direct scan hop) needs a buffer and a new route. The core is sized for
-  54% (54% after r10's fill), and the IR feed points follow the die.
+  routing after iteration 8 and leaves what remains to the sign-off command's listing. In r11 those are 63
+  violations on M3, and the database shows each one on the M3 landing of a supply via stack from the M2
+  rails to an M7 strap. These landings are about 0.49 um wide and sit on every rail, so cells under a
+  strap (SDFHx1 scan flip-flops in 40 of the 63) have only the tracks between two rails for their pins.
+  Narrower stacks or a keep-out for scan flip-flops under the straps are the candidates; both move the
+  IR drop, which has no result yet. An ECO reroute restarts detailed routing over the whole block, so the
+  ECO stage repairs hold only by threshold-voltage swaps (same outline and pins). Two scan-in pins stay
+  under (-5.4 and -2.8 ps), although the tree's hold repair keeps a 20 ps margin, because the worst hold
+  falls by about 15 ps between global route and the extracted routed wires. The core is sized for 54%,
+  56% after r11's hold buffers and fill, and the IR feed points follow the die.
 
 ## Use
 
