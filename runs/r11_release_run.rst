@@ -85,7 +85,7 @@ Fill, GDS and the sign-off command
 
 Fill placed 1,114,067 fillers (design area 40,532 um2, 56% utilization), GDS was written, and the feed
 points in ``signoff/power_sources.toml`` still matched the layout (VDD 33 bumps, VSS 20). The sign-off
-command started at 03:59. By 04:50, when this record was written, these checks had reported::
+command started at 03:59. By 04:50 these checks had reported::
 
     PASS  lock         2 of 2 items passed, 0 s
     OPEN  size         1 of 2 items passed, 74 s
@@ -103,10 +103,19 @@ command started at 03:59. By 04:50, when this record was written, these checks h
             fail registers: 720 of 33256 registers' next states differ from the RTL ...
             note: 216 registers of the final netlist have no partner ...
 
-The structure row has been removed from ``signoff/pending``. The rtl check's 720 registers are the same
+At 05:09 the DRC check followed::
+
+    FAIL  drc          3 of 4 items passed, 3560 s
+            fail pending/*: nothing fails under the pending row huckaback_skr:drc: remove the row
+            note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32
+            note: the deck ran on 154 of the die's 770 windows; --seed draws others
+            note: 163290 markers lie in 18 rules that stock blocks break too, and are not judged
+
+So M6.W.2 is gone with the six-row SRAM stacks, on the windows that the deck drew. The structure and drc
+rows have been removed from ``signoff/pending``. The rtl check's 720 registers are the same
 as r10's; 216 registers of the final netlist have no partner in the RTL, 178 of them the lockup latches
 and 38 flip-flops that the check on the synthesized netlist did not name (listed in the rtl row). Timing,
-DRC, LVS, power, IR and the remaining checks were still running, and the own checks on the final
+LVS, power, IR and the remaining checks were still running, and the own checks on the final
 database had not started. They are not in this record.
 
 The rtl check on synthesized netlists

@@ -18,7 +18,7 @@ in before the clock tree ran again) routed the block in 1 h 21 min with 63 route
 on the M3 landings of the supply via stacks, and reached setup WNS -323.4 ps and hold -5.4 ps on its
 routed, extracted wires after the ECO (runs/r11). Its sign-off command ran on the final database; the
 results that had come in when this was written pass lock, design, bench, coverage, equivalence, mutants,
-gate simulation and structure (the lockup latches now listed), with size and rtl open. The rest of that run, and the own checks
+gate simulation, structure (the lockup latches now listed) and DRC, with size and rtl open. The rest of that run, and the own checks
 on a final database, are not recorded, so there is no sign-off verdict yet. Placed timing is 295 ps short
 of its bar, and the design is five times its size estimate.
 
@@ -55,7 +55,8 @@ but no routed run has used it yet.
 | SLVT share | at most 35% | 21.6% of standard cells | r09 |
 | equivalence, structure, bench, mutants on the final database | pass | pass | r11 sign-off run |
 | rtl check | pass | 720 registers differ (r10's final netlist); passes on a floorplan database with 92ed56a's synthesis | r10, 92ed56a |
-| static IR drop, DRC, LVS, sign-off timing | SIGNOFF PASS | not recorded | r11 sign-off run unfinished at landing |
+| DRC (rule deck, 154 of 770 windows) | no class beyond a stock block's | pass, with M6.W.2 gone after the six-row SRAM stacks | r11 sign-off run |
+| static IR drop, LVS, sign-off timing | SIGNOFF PASS | not recorded | r11 sign-off run unfinished at landing |
 
 Each figure names its run; the run records in `runs/` give the commit each run was made from. r08 ran on
 commit 453556e, the frozen RTL, r09 on commit 31cc7b7, the frozen RTL with the one change listed below,
