@@ -35,6 +35,16 @@ if {abs($aspect - 4.0) > 0.2} { fail [format "core aspect %.2f, not a 4:1 strip"
   pass [format "core %.1f x %.1f um, aspect %.2f" [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $aspect]
 }
 
+# DATABASE STAGE
+# A database with fill cells is a final one: its fill is left out of the
+# utilization, and its signal nets are routed.
+set fill_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} { incr fill_cells }
+}
+set final [expr {$fill_cells > 0}]
+if {$final} { puts "note final database: $fill_cells fill cells left out of the utilization" }
+
 # UTILIZATION
 # Cells, taps and macros over the core. The whole block stays at or under its
 # 54% target, and no slice more than ten points above the block.
@@ -43,6 +53,7 @@ set slices [property String floorplan_slices]
 set slice_area {}
 set total 0.0
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   set box [$inst getBBox]
   set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
   set total [expr {$total + $area}]
@@ -185,12 +196,16 @@ foreach net_name {VDD VSS} {
     if {![dict exists $layers $layer]} { fail "$net_name has no mesh on $layer" }
   }
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  fail "signal net [$net getName] already has routing in a placement database"
-  break
+if {$final} {
+  puts "skip signal routing before the tree: the item is for a placement database, and this one is final"
+} else {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    fail "signal net [$net getName] already has routing in a placement database"
+    break
+  }
 }
 
 # SCAN CHAINS
