@@ -13,7 +13,11 @@ Clocks and resets
   through its own synchronizer, and the logic behind it is reset synchronously, so a stopped clock leaves
   the domain unreset.
 * ``jtag_trst_n`` clears the TAP controller, the instruction register, test mode and the BIST start level
-  asynchronously, so TCK may be parked while TRST is low.
+  asynchronously, so TCK may be parked while TRST is low. Release it with TMS high or with TCK parked.
+  The controller then stays in Test-Logic-Reset, so a flop that misses its recovery time still holds
+  its cleared value.
+* The raw ``core_rst_n`` and ``ctrl_rst_n`` reach the logic of their domains through an AND with the
+  second synchronizer stage, so assertion needs no clock edge. Release waits for the second stage.
 * Minimum reset lengths: ``core_rst_n`` 4 core_clk cycles, ``ctrl_rst_n`` 5 ctrl_clk cycles, ``jtag_trst_n``
   10 ns. ``interface.rst`` derives them.
 

@@ -76,3 +76,71 @@ output_ns = [0.0, 2.07]
 name = "jtag_tdi"
 modes = ["shift"]
 input_ns = [0.0, 2.25]
+
+# CLOCK-DOMAIN CROSSINGS
+# core_clk, ctrl_clk and jtag_tck are asynchronous to each other in func,
+# capture and bist (specification: Clocks, resets and modes). The lists below
+# name every crossing that the check found in r12's final netlist.
+
+# Levels through two-flop synchronizers (skr_sync).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ctrl_req_reg"]
+reason = "request level of the register port's four-phase handshake, ctrl_clk to core_clk through u_regs.u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_ack_reg"]
+reason = "acknowledge level of the register port's four-phase handshake, core_clk to ctrl_clk through u_regs.u_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_start_reg"]
+reason = "BIST start level set in Update-DR, jtag_tck to core_clk through u_bist.u_start_sync; the core starts on its rising edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.bist_done_reg", "u_bist.bist_refused_reg"]
+reason = "BIST done and refused levels, core_clk to jtag_tck through u_tap.u_status_sync"
+
+# Held words whose use follows from one of the synchronizers above.
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.field_addr[*]_reg", "u_regs.field_wdata[*]_reg", "u_regs.field_we_reg"]
+reason = "address, data and direction of a register access, loaded in the ctrl domain before the request level rises and held until the synchronized acknowledge has fallen; the core reads them only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata[*]_reg"]
+reason = "read data held in the core domain from the cycle that the acknowledge rises until the request falls; the ctrl side loads it only once the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["gen_lane[*].u_lane.bist_fail_addr[*]_reg", "gen_lane[*].u_lane.bist_fail_reg", "u_linebuf.bist_fail_addr[*]_reg", "u_linebuf.u_sram_*.bist_fail_reg"]
+reason = "BIST fail flags and first failing addresses, which stop changing before done is set and hold until the next start; the TAP captures each one through an AND with the synchronized done"
+
+# Resets. Each domain's reset synchronizer (skr_reset_sync) passes the raw pin
+# through an AND with its second stage, so that assertion takes effect without
+# a clock edge at the ports (design review finding R5); release waits for the
+# second stage. The TAP is cleared directly by TRST (finding R6).
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage*_reg"]
+reason = "the core reset synchronizer's two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctrl_rst_n"]
+to = ["u_ctrl_reset.stage*_reg"]
+reason = "the ctrl reset synchronizer's two stages"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ctrl_rst_n"]
+reason = "asynchronous assertion by design: the raw pin reaches each flop's synchronous reset term through the AND in skr_reset_sync. A flop that samples the falling pin inside its setup window may settle either way, and samples the reset low again from the second synchronizer stage on the following edges, within the minimum reset length (interface specification, Minimum lengths). The rising pin reaches no flop while the second stage is low, so release is synchronous. In capture mode the synchronizer is bypassed and the tester drives the pin between clock pulses"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+reason = "TRST clears the TAP controller, instruction register, scan configuration, TDO enable and BIST start level directly (DFFASRHQNx1), so that the TAP resets with TCK parked (finding R6). At release the controller is in Test-Logic-Reset, which it keeps while TMS is high, so a flop that misses recovery holds its cleared value"
