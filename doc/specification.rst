@@ -329,7 +329,11 @@ asynchronous reset. The TAP controller, the instruction register, the scan confi
 BIST start level and the TDO enable are cleared directly by ``jtag_trst_n`` and are not on scan chains,
 so test mode is 0 from the moment TRST falls, with TCK running or not. ``core_clk`` and ``ctrl_clk`` must
 run during their resets. The effect and the minimum length of each reset are given in the interface
-description.
+description. ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` leave through an AND with their
+domain's synchronized reset. The flow gives the gates of ``s_axis_tready`` and ``m_axis_tvalid`` their
+own copy of the core reset gate and of the buffers behind it, so that the assertion path from
+``core_rst_n`` to these ports, which cross half the strip, does not run through the reset tree of every
+register.
 
 =============  =====================================  =================================================
 mode           clocks                                 held by case analysis
@@ -384,8 +388,8 @@ edges.
 * Clock. A trunk of our own along the centre line of the strip from the middle of the south edge, with
   one branch for each lane slice and one for the west end. The tree builder finishes below the branch
   taps. SRAM clock pins join the register tree.
-* Power. Cell rails on M1 and M2, joined by via stacks to a mesh on M8 and M9, with short M5 straps over
-  every macro to reach its M4 pins. Signals use M1 to M7. The IR check takes its sources at the bumps on
+* Power. Cell rails on M1 and M2, joined by via stacks to M7 straps every 10.8 um and a mesh on M8 and
+  M9 with a strap of each rail every 5.4 um, and short M5 straps over every macro to reach its M4 pins. Signals use M1 to M7. The IR check takes its sources at the bumps on
   a 50 um pitch for each rail and each SRAM at 2 mW. The limit is 3% at 1.25 times the full-load
   workload, which is 2.4% at the workload's own power.
 
@@ -400,14 +404,17 @@ buffers only, and on the nets behind the clock gates, so the trunk stays as buil
 the centre line, below the SRAM row, and is estimated on M5.
 
 A gated branch is deeper than a free one by the gate and the tree behind it, and the far slices are
-deeper than the near ones by the trunk. So the mean register latency of each branch is measured at SS
-after the tree is built, and each early branch gets whole delay buffers (about 19 ps each) in front of
-its branch buffer until every branch lies within one buffer of the latest. SRAM clock pins leave the net
+deeper than the near ones by the trunk. The tree behind each clock gate is sized by its own registers,
+so a gate of a few dozen registers is far earlier than a lane's gate of 5,000. So the mean register
+latency of each free branch and of the registers behind each clock gate is measured at SS after the tree
+is built, and each early group gets whole delay buffers (about 19 ps each) in front of its branch buffer
+or its gate's clock pin until every group lies within one buffer of the latest. SRAM clock pins leave the net
 while the tree is built, so that the tree builder does not give them a macro tree of their own. Each SRAM
 then gets a clock buffer of its own in its pin channel, fed from the net one level above the nearest leaf
 of its slice's free branch, so that it stands in for a leaf buffer and the SRAM is clocked with its
 flops. ``scan_en`` reaches every scan flop and clock gate. It
-gets the same trunk, and a grid of bin buffers in every slice in place of a tree. The constraints are
+gets the same trunk, and a grid of bin buffers in every slice in place of a tree, each bin split again
+into four leaves, so that no leaf net drives more than about 40 scan-enable pins. The constraints are
 read again once the tree is built, so that the port budgets count from the mean register latency.
 
 Timing budgets

@@ -74,70 +74,103 @@ lappend clock_nets ctrl_clk jtag_tck
 
 # TREE BELOW THE BRANCHES
 # The tree builder works only on the listed nets and leaves the trunk as built.
+# Leaf clusters stay within 25 um: in r12, 20 clock pins at the far end of
+# leaf nets of about 20 sinks saw up to 71 ps of slew at TT, against 60 ps.
 clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -apply_ndr none
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -apply_ndr none \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 25
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # BRANCH BALANCE
-# The mean register arrival of each branch is measured at SS, and the early
-# branches get delay buffers in front of their branch buffer until all lie
-# within a few picoseconds of the latest.
-proc branch_of {net} {
-  global branch_cache
+# The mean register arrival of each group is measured at SS, and the early
+# groups get delay buffers in front of them until all lie within a few
+# picoseconds of the latest. A group is a slice's free branch, or the
+# registers behind one clock gate: the tree builder gives each gate's output
+# a tree of its own, sized by its registers, so a gate of a few dozen
+# registers (the pixel-input registers) came out over 100 ps ahead of its
+# branch in r12 although the branch mean was balanced.
+proc group_of {net} {
+  global group_cache
   set path {}
   for {set depth 0} {$depth < 32} {incr depth} {
     set name [$net getName]
-    if {[info exists branch_cache($name)]} { set found $branch_cache($name); break }
+    if {[info exists group_cache($name)]} { set found $group_cache($name); break }
     lappend path $name
     if {[string match core_clk_*_free $name] || [string match core_clk_*_gated $name]} { set found $name; break }
     set driver ""
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
     if {$driver eq ""} { set found ""; break }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { set found gate:[$inst getName]; break }
     set next ""
-    foreach iterm [[$driver getInst] getITerms] {
+    foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set next [$iterm getNet] }
     }
     if {$next eq "" || $next eq "NULL"} { set found ""; break }
     set net $next
   }
   if {![info exists found]} { set found "" }
-  foreach name $path { set branch_cache($name) $found }
+  foreach name $path { set group_cache($name) $found }
   return $found
 }
 
-proc branch_means {} {
-  global branch_cache
-  array unset branch_cache
+# The branch that a net hangs from, through any clock gate
+proc branch_of {net} {
+  set group [group_of $net]
+  if {[string match gate:* $group]} {
+    set gate [[ord::get_db_block] findInst [string range $group 5 end]]
+    return [group_of [[$gate findITerm CLK] getNet]]
+  }
+  return $group
+}
+
+proc group_means {} {
+  global group_cache
+  array unset group_cache
   set sums {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
     if {![dict exists $corners ss]} continue
     set net [[sta::sta_to_db_pin $pin] getNet]
-    set branch [branch_of $net]
-    if {$branch eq ""} continue
-    dict lappend sums $branch [dict get $corners ss]
+    set group [group_of $net]
+    if {$group eq ""} continue
+    dict lappend sums $group [dict get $corners ss]
   }
-  return [dict map {branch values} $sums { expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]} }]
+  return [dict map {group values} $sums { expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]} }]
+}
+
+# The pin in front of which a group's pads go: the branch buffer's input, or
+# the clock gate's clock pin.
+proc group_pin {group} {
+  set block [ord::get_db_block]
+  if {[string match gate:* $group]} { return [[$block findInst [string range $group 5 end]] findITerm CLK] }
+  return [[$block findInst ${group}_buffer] findITerm A]
 }
 
 # One pad buffer adds about 19 ps at SS, so each round adds as many whole
 # pads as the deficit holds and the next round measures again. A pad more
 # would overshoot and set the others chasing.
-set pad_cell BUFx2_ASAP7_75t_L
+set pad_master [$db findMaster BUFx2_ASAP7_75t_L]
 set pad_delay 19.0
+set pad_count 0
 for {set round 0} {$round < 6} {incr round} {
-  set means [branch_means]
+  set means [group_means]
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   set padded 0
-  dict for {branch mean} $means {
-    puts [format "round %d %-24s %6.1f ps" $round $branch $mean]
+  dict for {group mean} $means {
+    puts [format "round %d %-44s %6.1f ps" $round $group $mean]
     set count [expr {int(($latest - $mean) / $pad_delay)}]
-    set buffer [$block findInst ${branch}_buffer]
-    set location [$buffer getLocation]
-    set xy [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+    set pin [group_pin $group]
+    lassign [[$pin getInst] getLocation] x y
     for {set pad 0} {$pad < $count} {incr pad} {
-      insert_buffer -buffer_cell $pad_cell -net [[[$buffer findITerm A] getNet] getName] \
-        -load_pins [list ${branch}_buffer/A] -buffer_name ${branch}_delay -location $xy
+      set net [$pin getNet]
+      set buffer [trunk_inst $pad_master core_clk_pad_$pad_count [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      set output [trunk_net core_clk_pad_$pad_count CLOCK]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $pin disconnect
+      $pin connect $output
+      incr pad_count
       incr padded
     }
   }

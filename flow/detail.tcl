@@ -26,12 +26,84 @@ set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set slices [trunk_slices $block]
 set scan_branches [build_trunk [$scan_port getNet] scan_en [list $port_x [expr {$core_bottom + 1.0}]] \
   $centre_y $slices BUFx12f_ASAP7_75t_L SIGNAL]
+# Each bin splits again into four, so that no leaf net drives more than about
+# 40 scan-enable pins. In r12 a bin of 110 pins over 13 x 16 um was routed as
+# one M2 and M3 tree and reached 376 ps of slew at its far pins, against
+# 320 ps, although its driver's own slew was 67 ps.
 foreach slice $slices {
   lassign $slice name left right
-  set bins [fan_out_bins [dict get $scan_branches $name] scan_en_${name} \
+  set branch [dict get $scan_branches $name]
+  set bins [fan_out_bins $branch scan_en_${name} \
     [list $left $core_bottom $right $core_top] 8 4 BUFx8_ASAP7_75t_L scan_en_*]
-  puts "scan_en: slice $name has $bins bins"
+  set width [expr {($right - $left) / 8.0}]
+  set height [expr {($core_top - $core_bottom) / 4.0}]
+  set leaves 0
+  foreach iterm [$branch getITerms] {
+    set bin [$iterm getInst]
+    if {![regexp "^scan_en_${name}_(\\d+)_(\\d+)_buffer\$" [$bin getName] -> column row]} continue
+    set bin_left [expr {$left + $column * $width}]
+    set bin_bottom [expr {$core_bottom + $row * $height}]
+    incr leaves [fan_out_bins [[$bin findITerm Y] getNet] scan_en_${name}_${column}_$row \
+      [list $bin_left $bin_bottom [expr {$bin_left + $width}] [expr {$bin_bottom + $height}]] 2 2 BUFx8_ASAP7_75t_L scan_en_*]
+  }
+  puts "scan_en: slice $name has $bins bins and $leaves leaves"
 }
+
+# RESET TO THE PORT GATES
+# s_axis_tready and m_axis_tvalid leave through an AND with the synchronized
+# core reset, which also reaches every register of the domain. In r12 the port
+# gates hung at the far end of that reset's repair tree, and core_rst_n took
+# 624 ps to m_axis_tvalid against 518 ps. Each port gate gets its own copy of
+# the reset gate and of the buffers and inverters behind it, all started next
+# to the reset gate, so that repair sees one long net with one load.
+proc port_reset_copy {port source} {
+  set block [ord::get_db_block]
+  set gate ""
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+  }
+  if {$gate eq ""} { error "port_reset_copy: $port has no driving cell" }
+  foreach pin [$gate getITerms] {
+    if {![$pin isInputSignal]} continue
+    set chain {}
+    set net [$pin getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      set inputs [lmap iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+      if {[string match $source [$inst getName]]} {
+        set location [$inst getLocation]
+        set count 0
+        set previous ""
+        foreach cell [concat [list $inst] [lreverse $chain]] {
+          set copy [odb::dbInst_create $block [$cell getMaster] ${port}_reset_${count}_copy]
+          $copy setLocation {*}$location
+          $copy setPlacementStatus PLACED
+          foreach input [lmap iterm [$cell getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] {
+            [$copy findITerm [[$input getMTerm] getName]] connect [expr {$previous eq "" ? [$input getNet] : $previous}]
+          }
+          set output [lindex [lmap iterm [$cell getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+          set previous [odb::dbNet_create $block ${port}_reset_$count]
+          [$copy findITerm [[$output getMTerm] getName]] connect $previous
+          incr count
+        }
+        $pin disconnect
+        $pin connect $previous
+        puts "port_reset_copy: $port [$gate getName]/[[$pin getMTerm] getName] from [$inst getName], $count cells copied"
+        return
+      }
+      if {[llength $inputs] != 1} break
+      lappend chain $inst
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  error "port_reset_copy: no path from $source to $port"
+}
+port_reset_copy m_axis_tvalid u_core_reset/*
+port_reset_copy s_axis_tready u_core_reset/*
+
 detailed_placement
 estimate_parasitics -placement
 

@@ -17,8 +17,11 @@ report_timing_summary "global route"
 # incremental routing each hold buffer is routed as it goes in, and at 20 ps
 # (13,474 endpoints under it) the repair ran an hour without finishing (r11's
 # first start). The wider margin is taken at the tree instead.
+# Slew is repaired to 25% under the limit. In r12, routed and extracted
+# wires came out up to 23% slower than these estimates on lane 3's long
+# nets, and 70 pins missed the 320 ps limit at SS with the 10% margin.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 20
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 detailed_placement

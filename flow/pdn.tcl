@@ -10,6 +10,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # straps under each M9 strap, which also carry the mesh down between M8 straps.
 # The cut pitches keep the vias at the spacing that the rule deck wants (V6 and
 # V8 fail at pdngen's default arrays).
+# The M8 and M9 straps of each rail repeat every 5.4 um, twice as often as the
+# M7 straps. At 10.8 um, r12's VSS drop reached 4.83% at the west-end line
+# buffers, 45 um from the nearest VSS bump, nearly all of it along the mesh
+# (0.401 ohm a square on both layers). The 1.1 um gaps keep the 1 um spacing
+# that the deck asks between straps over 1 um wide.
 # The rail-to-M7 stacks take at most two cuts across. With the full width of
 # the strap (seven cuts), each stack left an M3 landing 0.486 um wide on every
 # rail under every M7 strap, which closed about 13 of the 15 M3 tracks under
@@ -22,8 +27,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.0 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}

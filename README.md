@@ -102,8 +102,6 @@ from a report, a review finding or a failing test, and names it in its commit. C
   against 320 ps (r12); r11 showed the same (165 at func SS, worst 439 ps).
 - **Layout.** The router now finishes clean (r12). The core was sized for 54%; the hold buffers bring the
   final database to 55.9%. Static IR drop on VSS is 4.83% at the west-end line-buffer SRAMs (VDD 2.36%).
-- **Crossings.** The configuration has no [[crossing]] list yet; the sign-off command names 3,852
-  crossings (resets, the register-port handshake, the BIST levels and fail registers).
 
 ## Use
 
