@@ -413,8 +413,8 @@ while the tree is built, so that the tree builder does not give them a macro tre
 then gets a clock buffer of its own in its pin channel, fed from the net one level above the nearest leaf
 of its slice's free branch, so that it stands in for a leaf buffer and the SRAM is clocked with its
 flops. ``scan_en`` reaches every scan flop and clock gate. It
-gets the same trunk, and a grid of bin buffers in every slice in place of a tree, each bin split again
-into four leaves, so that no leaf net drives more than about 40 scan-enable pins. The constraints are
+gets the same trunk, and a grid of bin buffers in every slice in place of a tree, each bin of more than
+32 scan-enable pins split into four and each quarter again, so that no leaf net drives more than 32. The constraints are
 read again once the tree is built, so that the port budgets count from the mean register latency.
 
 Timing budgets

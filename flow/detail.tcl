@@ -26,10 +26,35 @@ set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set slices [trunk_slices $block]
 set scan_branches [build_trunk [$scan_port getNet] scan_en [list $port_x [expr {$core_bottom + 1.0}]] \
   $centre_y $slices BUFx12f_ASAP7_75t_L SIGNAL]
-# Each bin splits again into four, so that no leaf net drives more than about
-# 40 scan-enable pins. In r12 a bin of 110 pins over 13 x 16 um was routed as
-# one M2 and M3 tree and reached 376 ps of slew at its far pins, against
-# 320 ps, although its driver's own slew was 67 ps.
+# A bin of more than 32 pins splits into four BUFx4 leaves, and each quarter
+# again, so that leaf nets stay short. In r12 a bin of 110 pins over 13 x 16 um was
+# routed as one M2 and M3 tree and reached 376 ps of slew at its far pins,
+# against 320 ps, although its driver's own slew was 67 ps; in r13, with
+# every bin split once, a quarter of 88 pins reached 398 ps.
+proc split_bin {net prefix box depth} {
+  set pins 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr pins }
+  }
+  if {$pins <= 32 || $depth == 0} { return [list 1 $pins] }
+  fan_out_bins $net $prefix $box 2 2 BUFx4_ASAP7_75t_L scan_en_*
+  lassign $box left bottom right top
+  set width [expr {($right - $left) / 2.0}]
+  set height [expr {($top - $bottom) / 2.0}]
+  set leaves 0
+  set largest 0
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {![regexp "^${prefix}_(\\d)_(\\d)_buffer\$" [$buffer getName] -> column row]} continue
+    set sub_left [expr {$left + $column * $width}]
+    set sub_bottom [expr {$bottom + $row * $height}]
+    lassign [split_bin [[$buffer findITerm Y] getNet] ${prefix}_${column}_$row \
+      [list $sub_left $sub_bottom [expr {$sub_left + $width}] [expr {$sub_bottom + $height}]] [expr {$depth - 1}]] count most
+    incr leaves $count
+    set largest [expr {max($largest, $most)}]
+  }
+  return [list $leaves $largest]
+}
 foreach slice $slices {
   lassign $slice name left right
   set branch [dict get $scan_branches $name]
@@ -38,15 +63,18 @@ foreach slice $slices {
   set width [expr {($right - $left) / 8.0}]
   set height [expr {($core_top - $core_bottom) / 4.0}]
   set leaves 0
+  set largest 0
   foreach iterm [$branch getITerms] {
     set bin [$iterm getInst]
     if {![regexp "^scan_en_${name}_(\\d+)_(\\d+)_buffer\$" [$bin getName] -> column row]} continue
     set bin_left [expr {$left + $column * $width}]
     set bin_bottom [expr {$core_bottom + $row * $height}]
-    incr leaves [fan_out_bins [[$bin findITerm Y] getNet] scan_en_${name}_${column}_$row \
-      [list $bin_left $bin_bottom [expr {$bin_left + $width}] [expr {$bin_bottom + $height}]] 2 2 BUFx8_ASAP7_75t_L scan_en_*]
+    lassign [split_bin [[$bin findITerm Y] getNet] scan_en_${name}_${column}_$row \
+      [list $bin_left $bin_bottom [expr {$bin_left + $width}] [expr {$bin_bottom + $height}]] 3] count most
+    incr leaves $count
+    set largest [expr {max($largest, $most)}]
   }
-  puts "scan_en: slice $name has $bins bins and $leaves leaves"
+  puts "scan_en: slice $name has $bins bins and $leaves leaves of at most $largest pins"
 }
 
 # RESET TO THE PORT GATES
