@@ -82,14 +82,22 @@ set_output_delay {*}$outside -min 0 [get_ports jtag_tdo]
 # SCAN
 # scan_en is held low, so no scan flop takes SI: with scan_en = 0 the sign-off
 # equivalence check proves the final netlist equal to the synthesized one,
-# which has no SI pin at all. The ports keep the specification's budget of
-# 2.25 ns against the core clock, but the paths from scan_in end only on SI
-# pins, whose setup checks would otherwise stand (r11: 1.73 ns short at SS in
-# func and capture mode), so they have no setup check here.
+# which has no SI pin at all. The paths from scan_in end only on SI pins,
+# whose setup checks would otherwise stand (r11: 1.73 ns short at SS in func
+# and capture mode), so they have no setup check here.
+# The specification binds the scan ports' 2.25 ns in shift only. In capture,
+# test mode opens each scan_out gate, and the port shows the chain's last
+# cell, which changes at a capture edge; the tester compares it only in the
+# unload shift that follows, one 5 ns shift period later at the earliest and
+# 2.25 ns before that period's edge. The 2.25 ns taken against the 943 ps
+# core clock asked for the value 1.3 ns before the capture edge itself (r12
+# and r13: -1.54 ns at SS on 20 ports). The port is held here to a bound
+# tighter than the tester's: valid within one core period of the capture edge
+# (output delay 0), with no exception.
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 2250 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 2250 [get_ports scan_out*]
+set_output_delay {*}$outside -max 0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_false_path -setup -from [get_ports scan_in*] ;# scan_en low: SI pins capture nothing, proved by the equivalence check at scan_en = 0
 
