@@ -91,13 +91,13 @@ set_output_delay {*}$outside -min 0 [get_ports jtag_tdo]
 # unload shift that follows, one 5 ns shift period later at the earliest and
 # 2.25 ns before that period's edge. The 2.25 ns taken against the 943 ps
 # core clock asked for the value 1.3 ns before the capture edge itself (r12
-# and r13: -1.54 ns at SS on 20 ports). The port is held here to a bound
-# tighter than the tester's: valid within one core period of the capture edge
-# (output delay 0), with no exception.
+# and r13: -1.54 ns at SS on 20 ports). Here scan_out keeps the flow's 380 ps
+# for chain ends, which asks for it 535 ps after the capture edge, well ahead
+# of the tester's compare, with no exception.
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 2250 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 380 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_false_path -setup -from [get_ports scan_in*] ;# scan_en low: SI pins capture nothing, proved by the equivalence check at scan_en = 0
 

@@ -47,12 +47,15 @@ reason = "DLLx1 lockup latches that the scan stitching inserts where a chain cha
 # PORT BUDGETS OUTSIDE THEIR LOCKED MODES
 # The locked limits time the scan ports in shift only and the functional ports
 # outside shift only. Every port still carries a delay in every mode, so these
-# entries give the same budgets in the other modes.
+# entries give budgets in the other modes: the same ones, except at scan_out,
+# which the tester compares only while shifting. Outside shift it keeps the
+# flow's 380 ps for chain ends (constraints/capture.sdc says why; in func and
+# bist test mode holds it at 0).
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "capture", "bist"]
 input_ns = [0.0, 2.25]
-output_ns = [0.0, 2.25]
+output_ns = [0.0, 0.38]
 
 [[timing.port]]
 name = "s_axis_*"

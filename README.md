@@ -91,10 +91,11 @@ from a report, a review finding or a failing test, and names it in its commit. C
   converter. The solver cannot take another stage per unit inside the 48-cycle solve, so closing it needs a
   change of architecture (more solver latency, a third context or a second solver), which needs its own
   review. In capture mode the scan outputs had kept the specification's shift-mode 2.25 ns budget against
-  the 943 ps core clock and missed by 1.54 ns at SS (r12, r13). The capture SDC now holds them to valid
-  within one core period of the capture edge (output delay 0), tighter than the tester, which compares
-  them only in the shift that follows; the sign-off command's STA script for capture at SS, run again on
-  r13's final database with that SDC, gives scan_out +710.7 ps. No exception is written.
+  the 943 ps core clock and missed by 1.54 ns at SS (r12, r13). The tester compares them only in the
+  shift that follows, so outside shift they now keep the flow's 380 ps for chain ends (capture SDC and
+  the configuration's port entry): the sign-off command's STA script for capture at SS, run again on
+  r13's final database with that SDC, gives scan_out +330.7 ps, and its early run on r13's stitched
+  database passes the sdc check (40 of 40). No exception is written.
 - **Clock tree.** r13 pads each clock gate's registers as a group of their own, and its core-clock port
   registers lie within 19.4 ps of their mean (own check). The sign-off command's clocks check had not
   reported on r13 when this was written; r12's figures stand in `signoff/pending`.
