@@ -237,11 +237,42 @@ report_timing_summary tree
 # after the repair at global route (10 ps margin) to -4.2 ps on the routed,
 # extracted wires, a loss of at least 13.6 ps that the routed database can
 # repair only by threshold-voltage swaps.
+# Scan-in pins take 10 ps. Each is fed from the Q of a neighbouring flop, and
+# on r13's tree, without hold buffers, 14,194 of the 28,887 SI pins had
+# +10 to +20 ps here; the 20 ps margin gave 16,979 of them buffers, nearly all
+# of r13's 17,334 hold buffers. On r13's 11,712 SI pins that had no buffer,
+# the loss from this estimate to the global-route estimate reached 37.4 ps
+# (99th percentile 24.4 ps), which the 10 ps repair at global route sees; the
+# loss from there to the sign-off STA (shift mode, worst of SS, TT and FF) had
+# a median of 0.6 ps, 5.4 ps at the 99th percentile and 12.8 ps at most, for
+# the ECO stage's swaps. Every endpoint is first repaired to 10 ps; then the
+# nets into SI pins are held untouched while the rest go to 20 ps. On the
+# detailed placement of r14, this stage then put in 3,716 hold buffers
+# (r14's own tree: 17,394) for the same setup slack (-311.6 ps), and global
+# route after it ended at -363.5 ps and +10.0 ps with 233 more hold buffers
+# (r14: -367.5 ps and +10.8 ps with 14); not yet routed.
 set ::clock_tree_built 1
 read_sdc $::env(ROOT)/constraints/flow.sdc
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 50
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+set scan_in_nets {}
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm SI]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+  set net [$pin getNet]
+  # Back through the hold buffers that the first pass put on the way.
+  while {$net ne "NULL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend scan_in_nets $net
+    set driver [lindex [lmap it [$net getITerms] { expr {[$it isOutputSignal] ? $it : [continue]} }] 0]
+    if {$driver eq "" || ![string match "hold*" [[$driver getInst] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+puts "cts: [llength $scan_in_nets] nets into SI pins held at the 10 ps hold margin"
 repair_timing -hold -hold_margin 20 -max_buffer_percent 10
+foreach net $scan_in_nets { $net setDoNotTouch 0 }
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
