@@ -21,6 +21,7 @@ r10    release run at dc3626c, ECO 48315d8  ECO (routed)        -338.9    -648  
 r11    release run at 112a2ff, c53fd01      sign-off command    -323.4    -642        -5.4 ps   0         63    56% of core
 r12    release run at baeafb8 (see record)  sign-off command    -368.0    -660        -0.0 ps   0         0     56% of core
 r13    flow fixes of 6bf3b6e (see record)   sign-off, --only    -359.5    -652        +6.9 ps   0         0     55% of core
+r14    release run at 6ed9515, a9fcdf4      sign-off command    -350.2    -656        +1.0 ps   0         0     55% of core
 =====  ===================================  ==================  ========  ==========  ========  ========  ====  ===============
 
 Placed figures before the tree use ideal clocks; from the tree on, clocks are propagated. r05's removal of
@@ -37,3 +38,5 @@ r12's figures are taken as r11's; it is the first routed run of the synthesis of
 two-cut rail stacks of 8e0116b, and its router left no violation.
 r13's figures are taken as r12's; its sign-off command ran only the checks that its flow changes aim
 at, and its own checks ran in full.
+r14's figures are taken as r13's; its flow ran at 12 threads, and its sign-off command ran every check
+(see its record for those that had reported when it was written).
