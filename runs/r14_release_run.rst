@@ -108,9 +108,10 @@ the early side; a short awk summary that is not in the repository)::
 
 bist TT and shift FF had not been summarized when this was written; the slack check covers all twelve.
 
-When this record was written (02:45), exceptions, clocks, constrained, sdc, ir, routing, goals and the
+When this record was written (02:45, read again at 03:07), exceptions, clocks, constrained, sdc, ir, routing, goals and the
 record had not reported, and the run stops with the session; r12 and r13's figures for clocks and ir stay
-in ``signoff/pending``, and the next release run is to report them. The early run of a9fcdf4 on r13's
+in ``signoff/pending``, and the next release run is to report them. At 03:07 the ir check's VDD log gave
+1.32% at 157 mW (not yet judged by the check) and its VSS run was going. The early run of a9fcdf4 on r13's
 stitched database passed sdc, constrained and exceptions.
 
 The own checks
