@@ -21,6 +21,7 @@ SETTINGS = {
     "zero": dict(regularization=0, steer_gain=0x0100, refine_gain=0x0000, steer_floor=0),
     "full": dict(regularization=0xFFFF, steer_gain=0xFFFF, refine_gain=0xFFFF, steer_floor=0xFFFF),
     "strong": dict(regularization=200, steer_gain=0x0180, refine_gain=0x0040, steer_floor=1000),
+    "sparse": dict(regularization=0, steer_gain=0x0300, refine_gain=0x0100, steer_floor=64),
 }
 
 # TABLE SETS
@@ -173,6 +174,12 @@ def case_registers():
     case.marker(2)
     case.set_enable(True)
     case.frame(frame_pixels(12, 4, 24), settings_for("zero", 12, 4), 2)
+
+    # frame R5 on the same tables
+    # A steering gain of 1.5 leaves the narrow kernel of lane 1 with weight on the nearest tap alone,
+    # so M(2,2) is that weight and falls below 256 in 28 of the lane's 48 pixels with four lanes.
+    # M(2,2) is no pivot there, and a floor on its conversion changes the constant term of 28 pixels.
+    case.frame(frame_pixels(12, 4, 25), settings_for("sparse", 12, 4), 2)
     return case
 
 
