@@ -86,36 +86,57 @@ foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b get
 if {[llength $line_buffers] != 6} { error "found [llength $line_buffers] line buffers, expected 6" }
 
 # OUTLINE
-# The core holds the placed design at 54%: cells at their scan size, plus an
-# allowance for taps, hold and repair buffers and the clock tree, plus the
-# SRAMs. The strip is four times as long as it is high. The allowance is
-# what r08 measured after the tree: 35,490 um2 of cells and taps from
-# 33,302 um2 of scan-sized cells (1.066), plus a little for routing repair.
+# The die is the frozen outline, 542.808 x 137.700 um with the core 1.08 um in
+# from every edge, which holds the die area goal of 74,745 um2. It stays so as
+# long as the design fills that core to 54% at most. A larger design gets a
+# 4:1 core at 54% instead, so that the floorplan check and placement see the
+# target density, and the sign-off goal check reports the larger die.
+#
+# The design's area counts cells at their scan size, plus an allowance for
+# taps, hold and repair buffers and the clock tree, plus the SRAMs. The
+# allowance is what r08 measured after the tree: 35,490 um2 of cells and taps
+# from 33,302 um2 of scan-sized cells (1.066), plus a little for routing repair.
 set utilization 0.54
 set growth 1.07
 set cell_area 0.0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { set cell_area [expr {$cell_area + [placed_area [$inst getMaster]]}] }
 }
+set placed_cell_area $cell_area
 set cell_area [expr {$cell_area * $growth}]
 set sram [lindex $macros 0]
 set sram_width [expr {[[$sram getMaster] getWidth] / double($dbu)}]
 set sram_height [expr {[[$sram getMaster] getHeight] / double($dbu)}]
 set macro_area [expr {[llength $macros] * $sram_width * $sram_height}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set design_area [expr {$cell_area + $macro_area}]
 
+set frozen_width 540.648
+set frozen_height 135.540
+set needed_area [expr {$design_area / $utilization}]
 set row_height 0.27
 set site_width 0.054
-set core_height [snap [expr {sqrt($core_area / 4.0)}] [expr {2 * $row_height}]]
-set core_width [snap [expr {$core_area / $core_height}] [expr {4 * $site_width}]]
+if {$needed_area <= $frozen_width * $frozen_height} {
+  set core_width $frozen_width
+  set core_height $frozen_height
+  puts "outline: the frozen core"
+} else {
+  set core_height [snap [expr {sqrt($needed_area / 4.0)}] [expr {2 * $row_height}]]
+  set core_width [snap [expr {$needed_area / $core_height}] [expr {4 * $site_width}]]
+  puts [format "outline: the design needs %.0f um2 of core at 54%%, more than the frozen core's %.0f um2" \
+    $needed_area [expr {$frozen_width * $frozen_height}]]
+}
 set margin_x 1.08
 set margin_y 1.08
 set core_left $margin_x
 set core_bottom $margin_y
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
-puts [format "outline: cells %.0f um2 (with growth), macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+set core_area [expr {$core_width * $core_height}]
+puts [format "outline: core %.3f x %.3f um, cells %.0f um2 (with growth), macros %.0f um2" \
+  $core_width $core_height $cell_area $macro_area]
+puts [format "outline: expected utilization %.1f%% at placement, %.1f%% with growth (target %.0f%%)" \
+  [expr {100 * ($placed_cell_area + $macro_area) / $core_area}] [expr {100 * $design_area / $core_area}] \
+  [expr {100 * $utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_right + $margin_x}] [expr {$core_top + $margin_y}]] \
@@ -123,10 +144,16 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # SLICES
-# Each lane slice is as wide as its own placed area at the block's density,
-# so no slice is much denser than the block. The output assembler sits at
-# the east end of the last slice. The west end and front end take the rest.
-set lane_widths {}
+# Every slice gets the share of the core width that its placed area has of
+# the block's, so each slice comes out at the block's density. A lane's area
+# is its cells and its table, and the output assembler at the east end of the
+# last slice counts with that lane. The front end and west end take the rest,
+# but never less than the line buffer row plus room for the logic beside it.
+# The lanes then share what is left in proportion.
+set halo 1.08
+set channel 6.48
+set line_buffer_row [expr {3 * (2 * $sram_width + $channel + 2 * $halo) + 10.0}]
+set lane_areas {}
 foreach lane $lanes {
   set area [expr {[unit_area $lane] * $growth + $sram_width * $sram_height}]
   if {$lane eq [lindex $lanes end]} {
@@ -134,24 +161,25 @@ foreach lane $lanes {
       set area [expr {$area + [unit_area $unit] * $growth}]
     }
   }
-  lappend lane_widths [snap [expr {$area / ($utilization * $core_height)}] 0.216]
+  lappend lane_areas $area
 }
-# The west end is never narrower than the line buffer row plus room for the
-# logic beside it. The lane slices then share what is left in proportion.
-set halo 1.08
-set channel 6.48
-set line_buffer_row [expr {3 * (2 * $sram_width + $channel + 2 * $halo) + 10.0}]
+set lanes_area [tcl::mathop::+ {*}$lane_areas]
+set front_share [expr {$core_width * ($design_area - $lanes_area) / $design_area}]
+set lanes_room [expr {$core_width - max($front_share, $line_buffer_row)}]
+set lane_widths {}
+foreach area $lane_areas {
+  lappend lane_widths [expr {floor($lanes_room * $area / $lanes_area / 0.216 + 1e-9) * 0.216}]
+}
 set lanes_width [tcl::mathop::+ {*}$lane_widths]
-if {$core_width - $lanes_width < $line_buffer_row} {
-  set scale [expr {($core_width - $line_buffer_row) / $lanes_width}]
-  set scaled {}
-  foreach width $lane_widths { lappend scaled [expr {floor($width * $scale / 0.216) * 0.216}] }
-  set lane_widths $scaled
-  set lanes_width [tcl::mathop::+ {*}$lane_widths]
-}
 set slice_left [expr {$core_right - $lanes_width}]
 set front_width [expr {$slice_left - $core_left}]
-puts [format "slices: west and front end %.1f um, lanes %s um" $front_width $lane_widths]
+set front_area [expr {$design_area - $lanes_area}]
+set densities [format "front %.1f%%, lanes" [expr {100 * $front_area / ($front_width * $core_height)}]]
+foreach area $lane_areas width $lane_widths {
+  append densities [format " %.1f%%" [expr {100 * $area / ($width * $core_height)}]]
+}
+puts [format "slices: west and front end %.3f um, lanes %s um" $front_width [lmap width $lane_widths {format %.3f $width}]]
+puts "slices: expected density with growth $densities"
 
 # MACROS
 # Every SRAM stands against the north edge. The fakeram pins lie along its

@@ -136,56 +136,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [lindex $down_stones $chain]]
 }
 
-# BRIDGES
-# Where a hop is still too long (a sparse stretch of a band, or a chain end
-# far west of the riser), a flop near the middle of the hop is borrowed from
-# another chain that is no shorter. Lengths then differ by a few flops.
-# Stepping stones are never borrowed, or a chain end loses its way down.
-proc port_place {chain side} {
-  set offset [expr {0.384 * ($chain + 1)}]
-  return [list [expr {$::riser_x + ($side eq "in" ? -$offset : $offset)}] $::port_y]
-}
-set owner [dict create]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  foreach flop [lindex $chains $chain] { dict set owner [lindex $flop 0] $chain }
-}
-set bridges 0
-# A borrowed flop leaves a gap in its own chain, so the pass repeats.
-for {set pass 0} {$pass < 4} {incr pass} {
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set position 0
-  while {$position <= [llength [lindex $chains $chain]] && $bridges < 50 * $chain_count} {
-    set cells [lindex $chains $chain]
-    set from [expr {$position == 0 ? [port_place $chain in] : [lrange [lindex $cells [expr {$position - 1}]] 1 2]}]
-    set to [expr {$position == [llength $cells] ? [port_place $chain out] : [lrange [lindex $cells $position] 1 2]}]
-    if {[distance $from $to] <= $max_hop} { incr position; continue }
-    set middle [list [expr {([lindex $from 0] + [lindex $to 0]) / 2.0}] [expr {([lindex $from 1] + [lindex $to 1]) / 2.0}]]
-    set best ""
-    set best_distance 1e9
-    set length [llength $cells]
-    foreach flop $flops {
-      set other [dict get $owner [lindex $flop 0]]
-      if {$other == $chain || [llength [lindex $chains $other]] < $length - 2} continue
-      if {[dict exists $used [lindex $flop 0]]} continue
-      set gap [distance $middle [lrange $flop 1 2]]
-      if {$gap < $best_distance} { set best $flop; set best_distance $gap }
-    }
-    set hop [distance $from $to]
-    if {$best eq "" || max([distance $from [lrange $best 1 2]], [distance [lrange $best 1 2] $to]) > $hop - 1.0} {
-      incr position
-      continue
-    }
-    set other [dict get $owner [lindex $best 0]]
-    set other_cells [lindex $chains $other]
-    set index [lsearch -exact -index 0 $other_cells [lindex $best 0]]
-    lset chains $other [lreplace $other_cells $index $index]
-    lset chains $chain [linsert $cells $position $best]
-    dict set owner [lindex $best 0] $chain
-    incr bridges
-  }
-}
-}
-
 # PORTS
 # The chains' ports stand on the M5 tracks west of the riser, inside the die
 # like core_clk, each chain's output beside its input, 0.192 um apart (the
@@ -215,13 +165,161 @@ proc free_track {x} {
   }
 }
 set x [track [expr {$riser_x - 0.192}]]
+set port_places [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set x [free_track $x]
   place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list $x 0.048] -pin_size {0.024 0.096}
+  dict set port_places $chain out [list $x 0.048]
   set x [free_track $x]
   place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list $x 0.048] -pin_size {0.024 0.096}
+  dict set port_places $chain in [list $x 0.048]
 }
 if {$x < 2.0 || $x > $third} { error "stitch: scan ports leave the west third of the south edge (x = $x um)" }
+
+# HOPS
+# Hops are measured from the ports where they now stand, as the floorplan
+# check measures them.
+proc port_place {chain side} { return [dict get $::port_places $chain $side] }
+proc place_at {chain position} {
+  set cells [lindex $::chains $chain]
+  if {$position < 0} { return [port_place $chain in] }
+  if {$position >= [llength $cells]} { return [port_place $chain out] }
+  return [lrange [lindex $cells $position] 1 2]
+}
+set owner [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach flop [lindex $chains $chain] { dict set owner [lindex $flop 0] $chain }
+}
+
+# BRIDGES
+# Where a hop is still too long (a stretch of a band that a kept arithmetic
+# unit leaves without flops, or a climb to a stepping stone), a flop of
+# another chain is borrowed into the hop, the one whose longer half is the
+# shortest. The donor must close its own gap within the limit, or the bridge
+# only moves the long hop to another chain. Stepping stones are never
+# borrowed, or a chain end loses its way down.
+set bridges 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  set borrowed 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set position 0
+    while {$position <= [llength [lindex $chains $chain]]} {
+      lassign [place_at $chain [expr {$position - 1}]] from_x from_y
+      lassign [place_at $chain $position] to_x to_y
+      set hop [expr {hypot($to_x - $from_x, $to_y - $from_y)}]
+      if {$hop <= $max_hop} { incr position; continue }
+      set best ""
+      set best_hop [expr {$hop - 1.0}]
+      foreach flop $flops {
+        lassign $flop inst x y
+        set other [dict get $owner $inst]
+        if {$other == $chain || [dict exists $used $inst]} continue
+        set longer [expr {max(hypot($x - $from_x, $y - $from_y), hypot($to_x - $x, $to_y - $y))}]
+        if {$longer >= $best_hop} continue
+        set index [lsearch -exact -index 0 [lindex $chains $other] $inst]
+        if {[distance [place_at $other [expr {$index - 1}]] [place_at $other [expr {$index + 1}]]] > $max_hop} continue
+        set best [list $flop $other $index]
+        set best_hop $longer
+      }
+      if {$best eq ""} { incr position; continue }
+      lassign $best flop other index
+      lset chains $other [lreplace [lindex $chains $other] $index $index]
+      lset chains $chain [linsert [lindex $chains $chain] $position $flop]
+      dict set owner [lindex $flop 0] $chain
+      incr bridges
+      incr borrowed
+    }
+  }
+  if {!$borrowed} break
+}
+
+# BALANCE
+# Bridges leave the chains a few flops apart. The longest chain then hands a
+# flop to a chain at least two flops shorter that passes within a few um of
+# it, at the cheapest place where neither chain gets a hop over the limit.
+proc index_chain {chain} {
+  set index 0
+  foreach flop [lindex $::chains $chain] {
+    dict set ::position_of [lindex $flop 0] $index
+    incr index
+  }
+}
+set bucket 4.0
+set grid [dict create]
+foreach flop $flops {
+  lassign $flop inst x y
+  dict lappend grid "[expr {int($x / $bucket)}],[expr {int($y / $bucket)}]" $inst
+}
+set position_of [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} { index_chain $chain }
+set moves 0
+while {$moves < 20 * $chain_count} {
+  set lengths {}
+  foreach cells $chains { lappend lengths [llength $cells] }
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set best ""
+  foreach donor [lsort -integer -decreasing -indices $lengths] {
+    set donor_length [lindex $lengths $donor]
+    if {$donor_length - $shortest < 2} break
+    set best_cost 1e9
+    set index -1
+    foreach flop [lindex $chains $donor] {
+      incr index
+      lassign $flop inst x y
+      if {[dict exists $used $inst]} continue
+      set previous [place_at $donor [expr {$index - 1}]]
+      set next [place_at $donor [expr {$index + 1}]]
+      set closing [distance $previous $next]
+      if {$closing > $max_hop} continue
+      set here [list $x $y]
+      set saving [expr {[distance $previous $here] + [distance $here $next] - $closing}]
+      set column [expr {int($x / $bucket)}]
+      set row [expr {int($y / $bucket)}]
+      foreach key [list [expr {$column - 1}],[expr {$row - 1}] [expr {$column - 1}],$row [expr {$column - 1}],[expr {$row + 1}] \
+          $column,[expr {$row - 1}] $column,$row $column,[expr {$row + 1}] \
+          [expr {$column + 1}],[expr {$row - 1}] [expr {$column + 1}],$row [expr {$column + 1}],[expr {$row + 1}]] {
+        if {![dict exists $grid $key]} continue
+        foreach neighbour [dict get $grid $key] {
+          set taker [dict get $owner $neighbour]
+          if {$taker == $donor || [lindex $lengths $taker] > $donor_length - 2} continue
+          set slot [dict get $position_of $neighbour]
+          foreach slot [list $slot [expr {$slot + 1}]] {
+            set before [place_at $taker [expr {$slot - 1}]]
+            set after [place_at $taker $slot]
+            set first [distance $before $here]
+            set second [distance $here $after]
+            if {$first > $max_hop || $second > $max_hop} continue
+            set cost [expr {$first + $second - [distance $before $after] - $saving}]
+            if {$cost < $best_cost} {
+              set best [list $donor $index $taker $slot]
+              set best_cost $cost
+            }
+          }
+        }
+      }
+    }
+    if {$best ne ""} break
+  }
+  if {$best eq ""} break
+  lassign $best donor index taker slot
+  set flop [lindex $chains $donor $index]
+  lset chains $donor [lreplace [lindex $chains $donor] $index $index]
+  lset chains $taker [linsert [lindex $chains $taker] $slot $flop]
+  dict set owner [lindex $flop 0] $taker
+  index_chain $donor
+  index_chain $taker
+  incr moves
+}
+
+set worst_hop 0.0
+set long_hops 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  for {set position 0} {$position <= [llength [lindex $chains $chain]]} {incr position} {
+    set hop [distance [place_at $chain [expr {$position - 1}]] [place_at $chain $position]]
+    set worst_hop [expr {max($worst_hop, $hop)}]
+    if {$hop > $max_hop} { incr long_hops }
+  }
+}
 
 # The RTL ties scan outputs low. Free each port from its tie before the chain
 # end takes it, and remove the buffers and ties left without a load.
@@ -317,7 +415,8 @@ close $report
 set lengths {}
 foreach cells $chains { lappend lengths [llength $cells] }
 puts "stitch: $total scan flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $lockups lockup latches"
-puts "stitch: riser at x = [format %.1f $riser_x] um, stepping stones per chain $stones_needed, $bridges bridges"
+puts "stitch: riser at x = [format %.1f $riser_x] um, stepping stones per chain $stones_needed, $bridges bridges, $moves moves to balance"
+puts [format "stitch: longest hop %.1f um, %d hops over %.0f um" $worst_hop $long_hops $max_hop]
 
 global_connect
 write_db $build/stitch.odb

@@ -69,6 +69,16 @@ dict for {module path} $paths {
 foreach module $units {
   setattr -mod -set keep_hierarchy 1 $module
 }
+
+# The arithmetic units inside a lane are kept apart too. Mapped with the whole
+# lane, ABC's area recovery relaxed each cone to the slowest one in the lane.
+# Kept apart, each unit is mapped against its own paths (placed setup -82.2 ps
+# in trial t15d against -185.1 ps).
+foreach module $modules {
+  if {[lindex [split $module \$] 0] in {skr_ftp skr_frecip skr_int_to_float skr_steer}} {
+    setattr -mod -set keep_hierarchy 1 $module
+  }
+}
 synth -top $top -nofsm -flatten -noabc -run coarse:fine
 
 # MAPPING
