@@ -118,13 +118,14 @@ in the RTL checks the latency. Context 0 forms only the slopes of the first solv
 constant term of the second (see Solve).
 
 The solver has a fixed latency of 44 cycles from its sampling cycle. It has three two-product units of
-four stages, one reciprocal of four stages and four converters of two stages, shared by both contexts.
+four stages, one reciprocal of four stages and three converters of two stages, shared by both contexts.
 Every unit result is registered, and the store is written from these result registers. Every operand is
 fetched into an operand register one cycle before use, from the store or a result register, and no result
 reaches a unit's arithmetic in the cycle it is formed. So a two-product operation or a reciprocal takes 5
 cycles from fetch to result and a conversion 2, and the longest dependence chain is 37 cycles. The
 schedule is a static table of the 64-cycle slot, written by ``scripts/solver_schedule.py``, and holds 104
-two-product operations, 2 reciprocals and 48 conversions a slot in 17 store registers.
+two-product operations, 2 reciprocals and 48 conversions a slot in 11 store registers. The moments wait
+for their converter in three shift chains of eight positions.
 
 The table is read in cycles 4 to 19 and 44 to 59 only, so one SRAM port serves both passes. A job is
 accepted in every slot. Its result leaves 2 x 64 + 48 = 176 cycles after its first tap, within the
@@ -381,6 +382,10 @@ We take the split solves (S) with three two-product units of four stages, one re
 and four converters of two stages. The chain is 37 cycles and the two-context schedule of the analysis 47,
 within the 48. The RTL's own schedule generator, which anneals the order and the conversion positions,
 reaches 44, as r14's solver had 45, so the lane timeline keeps its cycles apart from the two starts.
+With three converters it still reaches 44, with eight chain positions and 11 store registers instead of
+six and 17. The values and operations are the same, so the results are too. One converter and 167
+flip-flops a lane less take 75 um2 off each lane's synthesized area, which the frozen outline needs, so
+the solver is built with three.
 Every operand is fetched from the store or a result register into an operand register one cycle ahead, and
 no result reaches a unit's arithmetic in the cycle it appears. The pivot floor (256 on the scaled pivot) is
 applied in the output stage of the unit or converter that forms the pivot, and the determinant's floor (256 t_xx) in the
@@ -388,8 +393,11 @@ reciprocal's first stage. A multiply is a two-product operation with one product
 ``scripts/unit_timing.py`` (SS, unplaced), the solver as built has 30,615 cells and 3,882 um2 against
 r14's 22,232 cells and 2,904 um2, and its worst stage is 718 ps against 913 ps. The two-product unit at 17
 bits with its single truncation takes 6,148 cells and 607 ps in its worst stage alone, 714 ps inside the
-solver. The 8,400 more cells a lane are about twice the estimate above, which counted the two-product unit
-at 16 bits with its two products truncated apart.
+solver. Its two products are now formed from radix-4 Booth rows, nine a product in place of 17 AND
+rows. The results are the same (``scripts/ftp_equiv.sh`` runs the unit beside the AND-array one), in 5,866
+cells and 710 um2 against 6,148 cells and 744 um2, with 596 ps in its worst stage alone. The 8,400 more
+cells a lane are about twice the estimate above, which counted the two-product unit at 16 bits with its
+two products truncated apart.
 
 The review of this choice (see the design review) found that at 16 bits flat fields come out one low at
 regularization 0 and 16 (112 of 3,280 flat windows at 0), where LDL' reproduces them, and that a floor in

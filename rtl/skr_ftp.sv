@@ -47,9 +47,11 @@ module skr_ftp #(
         return add3(x ^ y ^ z, {majority[9:0], carry[0]}, w, carry[1]);
     endfunction
 
+    localparam int DIGITS = WIDTH / 2 + 1;     // radix-4 digits of an unsigned factor
+
     function automatic int rows_at(input int level);
         int n;
-        n = WIDTH;
+        n = DIGITS;
         for (int l = 0; l < level; l++) begin
             n = 2 * (n / 3) + n % 3;
         end
@@ -121,17 +123,46 @@ module skr_ftp #(
     logic [1:0][WIDTH-1:0]        factor_x;
     logic [1:0][WIDTH-1:0]        factor_y;
     logic [1:0][1:0][PRODUCT-1:0] tree;
-    logic [PRODUCT-1:0]           saturated;
 
     assign factor_x = {c[WIDTH-1:0], a[WIDTH-1:0]};
     assign factor_y = {d[WIDTH-1:0], b[WIDTH-1:0]};
-    assign saturated = {d[WIDTH-1:0], WIDTH'(0)} - PRODUCT'(d[WIDTH-1:0]);
 
+    // Booth rows
+    // Digit j of y is y[2j-1] + y[2j] - 2 y[2j+1]. Its row is x or 2x, or the
+    // inverse of either for a negative digit, whose carry-in is placed in the
+    // free low columns of the next row. The sign extensions and their
+    // correction fold into the constant ones at the top of each row. Code 111
+    // is taken as +0 rather than -0, so its term is zero. The last digit is
+    // never negative, because y is unsigned.
     for (genvar p = 0; p < 2; p++) begin : g_product
-        logic [WIDTH-1:0][PRODUCT-1:0] rows;
+        logic [2*DIGITS:0]              multiplier;
+        logic [DIGITS-1:0][PRODUCT-1:0] rows;
 
-        for (genvar i = 0; i < WIDTH; i++) begin : g_row
-            assign rows[i] = PRODUCT'(factor_x[p] & {WIDTH{factor_y[p][i]}}) << i;
+        assign multiplier = (2 * DIGITS + 1)'({factor_y[p], 1'b0});
+
+        for (genvar j = 0; j < DIGITS; j++) begin : g_row
+            logic [2:0]     code;
+            logic           one;
+            logic           two;
+            logic           negative;
+            logic [WIDTH:0] term;
+
+            assign code = multiplier[2*j+2 -: 3];
+            assign one = code[1] ^ code[0];
+            assign two = (code == 3'b100) || (code == 3'b011);
+            assign negative = code[2] && !(code[1] && code[0]);
+            assign term = ({1'b0, factor_x[p]} & {(WIDTH + 1){one && !code[2]}})
+                        | ({factor_x[p], 1'b0} & {(WIDTH + 1){two && !code[2]}})
+                        | (~{1'b0, factor_x[p]} & {(WIDTH + 1){one && code[2]}})
+                        | (~{factor_x[p], 1'b0} & {(WIDTH + 1){two && code[2]}});
+
+            if (j == 0) begin : g_first
+                assign rows[j] = PRODUCT'({!negative, negative, negative, term});
+            end else if (j < DIGITS - 1) begin : g_middle
+                assign rows[j] = PRODUCT'({1'b1, !negative, term, 1'b0, g_row[j-1].negative}) << (2 * j - 2);
+            end else begin : g_last
+                assign rows[j] = PRODUCT'({term, 1'b0, g_row[j-1].negative}) << (2 * j - 2);
+            end
         end
 
         for (genvar l = 0; l < LEVELS; l++) begin : g_level
@@ -167,9 +198,14 @@ module skr_ftp #(
         assign tree[p] = g_level[LEVELS-1].level_out;
     end
 
+    // Saturated rows
+    // The rows are d 2^WIDTH + 1 and the inverse of d, whose sum is
+    // (2^WIDTH - 1) d modulo 2^PRODUCT with no subtractor.
+    logic [1:0][PRODUCT-1:0] saturated;
     logic [1:0][PRODUCT-1:0] second_rows;
 
-    assign second_rows = c_over ? {PRODUCT'(0), saturated} : tree[1];
+    assign saturated = {{d[WIDTH-1:0], WIDTH'(1)}, ~PRODUCT'(d[WIDTH-1:0])};
+    assign second_rows = c_over ? saturated : tree[1];
 
     logic [1:0][PRODUCT-1:0] big_rows;
     logic [1:0][PRODUCT-1:0] small_rows;

@@ -16,10 +16,10 @@ module skr_solver (
 
     localparam int LATENCY = 44;
     localparam int OFFSET = 24;
-    localparam int POSITIONS = 6;
+    localparam int POSITIONS = 8;
     localparam int MANTISSA = 17;
     localparam int WORD = MANTISSA + 9;
-    localparam int CHAINS = 4;
+    localparam int CHAINS = 3;
     localparam int PRODUCTS = 3;
     localparam int SOURCES = PRODUCTS + 1 + CHAINS;
 

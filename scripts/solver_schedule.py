@@ -26,7 +26,7 @@ START = {1: 0, 0: OFFSET}
 MAX_LATENCY = 48
 MANTISSA = 17
 WORD = MANTISSA + 9
-UNITS = {"TP": ["T0", "T1", "T2"], "RECIP": ["R0"], "CONV": ["C0", "C1", "C2", "C3"]}
+UNITS = {"TP": ["T0", "T1", "T2"], "RECIP": ["R0"], "CONV": ["C0", "C1", "C2"]}
 LATENCY = {"TP": 5, "RECIP": 5, "CONV": 2}
 CHAINS = len(UNITS["CONV"])
 SOURCES = UNITS["TP"] + UNITS["RECIP"] + UNITS["CONV"]
@@ -253,7 +253,7 @@ def latest_starts(ops, target):
 
 # LIST SCHEDULE
 # Both contexts share one modulo-64 table of unit slots. Conversions take the
-# same chain positions in both contexts, four a position. The other operations
+# same chain positions in both contexts, one a converter at each position. The other operations
 # are placed cycle by cycle in the order of a priority, and the priorities and
 # the conversion order are improved by annealing.
 class Scheduler:
@@ -1012,7 +1012,7 @@ def main():
     print(f"latency {latency}, offset {OFFSET}, two-product operations {tp_ops}, chain positions {positions}, "
           f"store registers {registers}, read legs {read_legs}, write legs {write_legs}, "
           f"schedule columns {columns}, cost {before} -> {after}")
-    check_solver_constants(dict(LATENCY=latency, OFFSET=OFFSET, POSITIONS=positions, MANTISSA=MANTISSA))
+    check_solver_constants(dict(LATENCY=latency, OFFSET=OFFSET, POSITIONS=positions, MANTISSA=MANTISSA, CHAINS=CHAINS))
 
 
 if __name__ == "__main__":
