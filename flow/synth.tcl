@@ -70,12 +70,18 @@ foreach module $units {
   setattr -mod -set keep_hierarchy 1 $module
 }
 
-# The arithmetic units inside a lane are kept apart too. Mapped with the whole
-# lane, ABC's area recovery relaxed each cone to the slowest one in the lane.
-# Kept apart, each unit is mapped against its own paths (placed setup -82.2 ps
-# in trial t15d against -185.1 ps).
+# The units inside a lane and the solver's arithmetic units are kept apart
+# too. Mapped with the whole lane, ABC's area recovery relaxed each cone to the
+# slowest one in the lane, the refinement's multiplier. Kept apart, each unit
+# is mapped against its own paths. Placed setup was -185.1 ps with the lane in
+# one piece (t15c), -82.2 ps with the arithmetic units apart (t15d) and -28.1 ps
+# with every lane unit apart (t16c), for 3.7% more cell area.
+set kept_units {
+  skr_ftp skr_frecip skr_int_to_float skr_steer skr_solver
+  skr_lane_jobs skr_lane_weight skr_lane_moments skr_lane_refine skr_lane_results
+}
 foreach module $modules {
-  if {[lindex [split $module \$] 0] in {skr_ftp skr_frecip skr_int_to_float skr_steer}} {
+  if {[lindex [split $module \$] 0] in $kept_units} {
     setattr -mod -set keep_hierarchy 1 $module
   }
 }
