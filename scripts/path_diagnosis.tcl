@@ -49,7 +49,7 @@ proc ps {seconds} {
 proc unit_of {instance} {
   if {$instance eq ""} { return {- port} }
   if {[regexp {^gen_lane\[(\d+)\]\.u_lane/(.*)$} $instance -> lane rest]} {
-    set parts [split $rest .]
+    set parts [split $rest ./]
     set unit [lindex $parts 0]
     if {$unit eq "u_refine" && [lindex $parts 1] eq "u_steer"} { set unit u_steer }
     if {![string match u_* $unit]} { set unit lane }
