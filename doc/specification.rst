@@ -112,7 +112,7 @@ registered before any arithmetic, because the SRAM's clock-to-output left the in
 7.3 ps short at TT in r14.
 
 The lane raises the solver's ``start`` at slot cycle 3 for context 1 and 27 for context 0 of every
-slot, with or without a job, and the solver samples the moments in the following cycle. It ignores the
+slot, with or without a job, and the following cycle is the solver's sampling cycle. It ignores the
 results of empty slots. Each solve must finish within 48 cycles of its sampling cycle, and an assertion
 in the RTL checks the latency. Context 0 forms only the slopes of the first solve and context 1 only the
 constant term of the second (see Solve).
@@ -124,8 +124,27 @@ fetched into an operand register one cycle before use, from the store or a resul
 reaches a unit's arithmetic in the cycle it is formed. So a two-product operation or a reciprocal takes 5
 cycles from fetch to result and a conversion 2, and the longest dependence chain is 37 cycles. The
 schedule is a static table of the 64-cycle slot, written by ``scripts/solver_schedule.py``, and holds 104
-two-product operations, 2 reciprocals and 48 conversions a slot in 11 store registers. The moments wait
-for their converter in three shift chains of eight positions.
+two-product operations, 2 reciprocals and 48 conversions a slot in 11 store registers.
+
+The solver keeps no copy of the moments. Each converter takes one moment a cycle straight from the
+accumulators, at positions 0 to 7 (the sampling cycle and the seven after it), and the schedule places
+every conversion at a position where its accumulator still holds the sampled value. The first tap of the
+next slot clears a stage-k accumulator at slot cycle 8 + k, so after the context 1 sampling at cycle 4 a
+moment of stage k can be converted up to position k + 3. Empty taps carry weight 0 and change nothing, and
+context 0's moments hold from cycle 28 to cycle 48, so the shared positions follow context 1.
+
+=====  ========================================  =========
+stage  accumulators                              positions
+=====  ========================================  =========
+1      m00                                       0 to 4
+2      m10, m01                                  0 to 5
+3      m20, m11, m02, n00                        0 to 6
+4      m30, m21, m12, m03, n10, n01              0 to 7
+5      m40, m31, m22, m13, m04, n20, n11, n02    0 to 7
+=====  ========================================  =========
+
+The schedule generator fails on a conversion outside these positions, and an assertion in the RTL checks
+in simulation that every conversion reads the value of its sampling cycle.
 
 The table is read in cycles 4 to 19 and 44 to 59 only, so one SRAM port serves both passes. A job is
 accepted in every slot. Its result leaves 2 x 64 + 48 = 176 cycles after its first tap, within the
@@ -385,7 +404,10 @@ reaches 44, as r14's solver had 45, so the lane timeline keeps its cycles apart 
 With three converters it still reaches 44, with eight chain positions and 11 store registers instead of
 six and 17. The values and operations are the same, so the results are too. One converter and 167
 flip-flops a lane less take 75 um2 off each lane's synthesized area, which the frozen outline needs, so
-the solver is built with three.
+the solver is built with three. The converters also read the accumulators in place instead of three
+shift chains loaded in the sampling cycle (see Pipeline and lane timeline). With every conversion
+inside its moment's hold the generator still reaches 44 cycles and 11 store registers, and lane
+synthesis gives the solver 2,224 flip-flops and 3,406 um2 against 2,959 and 3,705 um2 with the chains.
 Every operand is fetched from the store or a result register into an operand register one cycle ahead, and
 no result reaches a unit's arithmetic in the cycle it appears. The pivot floor (256 on the scaled pivot) is
 applied in the output stage of the unit or converter that forms the pivot, and the determinant's floor (256 t_xx) in the

@@ -23,24 +23,28 @@ module skr_solver (
     localparam int PRODUCTS = 3;
     localparam int SOURCES = PRODUCTS + 1 + CHAINS;
 
-    // START
-    // The lane raises start one cycle before the moments are sampled. Registered
-    // copies of it do the sampling, because a single start net to all chain and
-    // converter loads was buffered into a chain of over a nanosecond.
-    localparam int LOADS = CHAINS * (POSITIONS - 1) + CHAINS;
+    // START AND POSITIONS
+    // The lane raises start one cycle before the moments are sampled. Converter c
+    // takes its moment of position p in the p-th cycle after the sampling cycle,
+    // straight from the accumulators of the moments unit, which still hold it
+    // (the schedule generator checks this). Every converter has its own one-hot
+    // position register, because a single start net to all select loads was
+    // buffered into a chain of over a nanosecond. A start restarts the positions.
+    logic [CHAINS-1:0][POSITIONS-1:0] position;
+    logic                             sampling;
+    logic                             load_ctx;
 
-    logic [LOADS-1:0] load;
-    logic             load_ctx;
-
-    for (genvar k = 0; k < LOADS; k++) begin : g_load
+    for (genvar c = 0; c < CHAINS; c++) begin : g_position
         (* keep *) always_ff @(posedge clk) begin
             if (!rst_n) begin
-                load[k] <= 1'b0;
+                position[c] <= '0;
             end else begin
-                load[k] <= start;
+                position[c] <= {position[c][POSITIONS-2:0] & {(POSITIONS - 1){!start}}, start};
             end
         end
     end
+
+    assign sampling = position[0][0];
 
     always_ff @(posedge clk) begin
         load_ctx <= start_ctx;
@@ -110,49 +114,55 @@ module skr_solver (
         bias <= {regularization, 8'd0};
     end
 
-    // CONVERSION CHAINS
-    // Each chain is loaded in the sampling cycle and shifts one moment a cycle into
-    // its converter. Position 0 is converted straight from the ports in that cycle.
-    logic [33:0] chain [CHAINS][1:POSITIONS-1];
-    logic        chain_diagonal_flag [CHAINS][1:POSITIONS-1];
-    logic        chain_floor_flag [CHAINS][1:POSITIONS-1];
+    // CONVERTERS
+    // Positions without a conversion, and every cycle after the last position,
+    // give the converter zero with both flags low.
+    for (genvar c = 0; c < CHAINS; c++) begin : g_convert
+        logic [33:0] value;
+        logic        diagonal;
+        logic        floor;
 
-    always_ff @(posedge clk) begin
-        for (int c = 0; c < CHAINS; c++) begin
-            for (int p = 1; p < POSITIONS; p++) begin
-                if (load[c * (POSITIONS - 1) + p - 1]) begin
-                    chain[c][p] <= chain_value[c][p];
-                    chain_diagonal_flag[c][p] <= chain_diagonal[c][p];
-                    chain_floor_flag[c][p] <= chain_floor[c][p];
-                end else if (p == POSITIONS - 1) begin
-                    chain[c][p] <= 34'd0;
-                    chain_diagonal_flag[c][p] <= 1'b0;
-                    chain_floor_flag[c][p] <= 1'b0;
-                end else begin
-                    chain[c][p] <= chain[c][p+1];
-                    chain_diagonal_flag[c][p] <= chain_diagonal_flag[c][p+1];
-                    chain_floor_flag[c][p] <= chain_floor_flag[c][p+1];
-                end
+        always_comb begin
+            value = '0;
+            diagonal = 1'b0;
+            floor = 1'b0;
+            for (int p = 0; p < POSITIONS; p++) begin
+                value |= chain_value[c][p] & {34{position[c][p]}};
+                diagonal |= chain_diagonal[c][p] & position[c][p];
+                floor |= chain_floor[c][p] & position[c][p];
             end
         end
-    end
-
-    for (genvar c = 0; c < CHAINS; c++) begin : g_convert
-        logic first;
-        logic diagonal;
-
-        assign first = load[CHAINS * (POSITIONS - 1) + c];
-        assign diagonal = first ? chain_diagonal[c][0] : chain_diagonal_flag[c][1];
 
         skr_int_to_float #(.WIDTH(MANTISSA)) convert (
             .clk     (clk),
-            .value   (first ? chain_value[c][0] : chain[c][1]),
+            .value   (value),
             .bias    (diagonal ? bias : 24'd0),
-            .floor   (first ? chain_floor[c][0] : chain_floor_flag[c][1]),
+            .floor   (floor),
             .floored (floored[PRODUCTS + 1 + c]),
             .result  (result[PRODUCTS + 1 + c])
         );
     end
+
+`ifndef SYNTHESIS
+    // HOLD CHECK
+    // A moment read at a later position must still be what the ports held in
+    // the sampling cycle, or the accumulator changed under the conversion.
+    for (genvar c = 0; c < CHAINS; c++) begin : g_hold
+        logic [POSITIONS-1:0][33:0] sampled;
+
+        always_ff @(posedge clk) begin
+            if (position[c][0]) begin
+                sampled <= chain_value[c];
+            end
+        end
+
+        for (genvar p = 1; p < POSITIONS; p++) begin : g_position
+            assert property (@(posedge clk) disable iff (!rst_n) !position[c][p] || chain_value[c][p] == sampled[p])
+                else $error("HOLD converter %0d position %0d: moment %09h, sampled %09h", c, p,
+                            chain_value[c][p], sampled[p]);
+        end
+    end
+`endif
 
     // TWO-PRODUCT UNITS
     // The schedule only subtracts, so the sum mode is tied off.
@@ -192,7 +202,7 @@ module skr_solver (
             done_ctx <= 1'b0;
         end else begin
             for (int c = 0; c < 2; c++) begin
-                if (load[0] && (load_ctx == 1'(c))) begin
+                if (sampling && (load_ctx == 1'(c))) begin
                     active[c] <= 1'b1;
                 end else if (finish[c]) begin
                     active[c] <= 1'b0;
@@ -210,7 +220,7 @@ module skr_solver (
         logic                finished;
         logic [LATENCY-1:0]  pending;
 
-        assign started = load[0] && (load_ctx == 1'(c));
+        assign started = sampling && (load_ctx == 1'(c));
         assign finished = done && (done_ctx == 1'(c));
 
         always_ff @(posedge clk) begin

@@ -25,73 +25,73 @@ module skr_solver_schedule (
     assign chain_value[0][0] = moments[7];
     assign chain_diagonal[0][0] = 1'b0;
     assign chain_floor[0][0] = 1'b0;
-    assign chain_value[0][1] = moments[11];
+    assign chain_value[0][1] = moments[8];
     assign chain_diagonal[0][1] = 1'b0;
     assign chain_floor[0][1] = 1'b0;
-    assign chain_value[0][2] = moments[3];
-    assign chain_diagonal[0][2] = 1'b0;
+    assign chain_value[0][2] = moments[14];
+    assign chain_diagonal[0][2] = 1'b1;
     assign chain_floor[0][2] = 1'b0;
-    assign chain_value[0][3] = moments[2];
+    assign chain_value[0][3] = moments[0];
     assign chain_diagonal[0][3] = 1'b0;
     assign chain_floor[0][3] = 1'b0;
-    assign chain_value[0][4] = moments[8];
+    assign chain_value[0][4] = moments[13];
     assign chain_diagonal[0][4] = 1'b0;
     assign chain_floor[0][4] = 1'b0;
-    assign chain_value[0][5] = moments[14];
-    assign chain_diagonal[0][5] = 1'b1;
+    assign chain_value[0][5] = moments[4];
+    assign chain_diagonal[0][5] = 1'b0;
     assign chain_floor[0][5] = 1'b0;
     assign chain_value[0][6] = {{6{rhs[0][27]}}, rhs[0]};
     assign chain_diagonal[0][6] = 1'b0;
     assign chain_floor[0][6] = 1'b0;
-    assign chain_value[0][7] = {{6{rhs[3][27]}}, rhs[3]};
+    assign chain_value[0][7] = {{6{rhs[1][27]}}, rhs[1]};
     assign chain_diagonal[0][7] = 1'b0;
     assign chain_floor[0][7] = 1'b0;
-    assign chain_value[1][0] = moments[12];
+    assign chain_value[1][0] = moments[10];
     assign chain_diagonal[1][0] = 1'b1;
-    assign chain_floor[1][0] = 1'b0;
-    assign chain_value[1][1] = moments[6];
-    assign chain_diagonal[1][1] = 1'b0;
+    assign chain_floor[1][0] = 1'b1;
+    assign chain_value[1][1] = moments[5];
+    assign chain_diagonal[1][1] = 1'b1;
     assign chain_floor[1][1] = 1'b0;
-    assign chain_value[1][2] = moments[12];
+    assign chain_value[1][2] = moments[6];
     assign chain_diagonal[1][2] = 1'b0;
     assign chain_floor[1][2] = 1'b0;
-    assign chain_value[1][3] = moments[13];
+    assign chain_value[1][3] = moments[9];
     assign chain_diagonal[1][3] = 1'b0;
     assign chain_floor[1][3] = 1'b0;
-    assign chain_value[1][4] = {{6{rhs[5][27]}}, rhs[5]};
+    assign chain_value[1][4] = moments[2];
     assign chain_diagonal[1][4] = 1'b0;
     assign chain_floor[1][4] = 1'b0;
-    assign chain_value[1][5] = moments[0];
+    assign chain_value[1][5] = moments[5];
     assign chain_diagonal[1][5] = 1'b0;
     assign chain_floor[1][5] = 1'b0;
-    assign chain_value[1][6] = moments[1];
+    assign chain_value[1][6] = {{6{rhs[2][27]}}, rhs[2]};
     assign chain_diagonal[1][6] = 1'b0;
     assign chain_floor[1][6] = 1'b0;
     assign chain_value[1][7] = {{6{rhs[4][27]}}, rhs[4]};
     assign chain_diagonal[1][7] = 1'b0;
     assign chain_floor[1][7] = 1'b0;
-    assign chain_value[2][0] = moments[3];
+    assign chain_value[2][0] = moments[12];
     assign chain_diagonal[2][0] = 1'b1;
     assign chain_floor[2][0] = 1'b0;
-    assign chain_value[2][1] = moments[10];
-    assign chain_diagonal[2][1] = 1'b1;
-    assign chain_floor[2][1] = 1'b1;
-    assign chain_value[2][2] = moments[4];
+    assign chain_value[2][1] = moments[11];
+    assign chain_diagonal[2][1] = 1'b0;
+    assign chain_floor[2][1] = 1'b0;
+    assign chain_value[2][2] = moments[12];
     assign chain_diagonal[2][2] = 1'b0;
     assign chain_floor[2][2] = 1'b0;
-    assign chain_value[2][3] = moments[5];
-    assign chain_diagonal[2][3] = 1'b0;
+    assign chain_value[2][3] = moments[3];
+    assign chain_diagonal[2][3] = 1'b1;
     assign chain_floor[2][3] = 1'b0;
-    assign chain_value[2][4] = {{6{rhs[1][27]}}, rhs[1]};
+    assign chain_value[2][4] = moments[3];
     assign chain_diagonal[2][4] = 1'b0;
     assign chain_floor[2][4] = 1'b0;
-    assign chain_value[2][5] = moments[9];
+    assign chain_value[2][5] = moments[1];
     assign chain_diagonal[2][5] = 1'b0;
     assign chain_floor[2][5] = 1'b0;
-    assign chain_value[2][6] = moments[5];
-    assign chain_diagonal[2][6] = 1'b1;
+    assign chain_value[2][6] = {{6{rhs[5][27]}}, rhs[5]};
+    assign chain_diagonal[2][6] = 1'b0;
     assign chain_floor[2][6] = 1'b0;
-    assign chain_value[2][7] = {{6{rhs[2][27]}}, rhs[2]};
+    assign chain_value[2][7] = {{6{rhs[3][27]}}, rhs[3]};
     assign chain_diagonal[2][7] = 1'b0;
     assign chain_floor[2][7] = 1'b0;
 
@@ -102,1098 +102,1173 @@ module skr_solver_schedule (
     logic beta0_select;
     logic beta_x_select_next;
     logic beta_x_select;
-    logic guard_c2_select_next;
-    logic guard_c2_select;
+    logic guard_c1_select_next;
+    logic guard_c1_select;
     logic guard_clear_select_next;
     logic guard_clear_select;
     logic guard_r0_select_next;
     logic guard_r0_select;
     logic guard_t0_select_next;
     logic guard_t0_select;
-    logic guard_t1_select_next;
-    logic guard_t1_select;
     logic r0_det_next;
     logic r0_det;
-    logic r0x_t2_select_next;
-    logic r0x_t2_select;
+    logic r0x_t0_select_next;
+    logic r0x_t0_select;
     logic t0_floor_next;
     logic t0_floor;
     logic t0_scaled_next;
     logic t0_scaled;
-    logic t0a_c2_select_next;
-    logic t0a_c2_select;
-    logic t0a_r0_select_next;
-    logic t0a_r0_select;
-    logic t0a_s2_select_next;
-    logic t0a_s2_select;
-    logic t0a_s8_select_next;
-    logic t0a_s8_select;
-    logic t0a_t1_select_next;
-    logic t0a_t1_select;
-    logic t0a_t2_select_next;
-    logic t0a_t2_select;
+    logic t0a_s0_select_next;
+    logic t0a_s0_select;
+    logic t0a_s3_select_next;
+    logic t0a_s3_select;
+    logic t0a_s6_select_next;
+    logic t0a_s6_select;
+    logic t0a_t0_select_next;
+    logic t0a_t0_select;
+    logic t0b_c0_select_next;
+    logic t0b_c0_select;
     logic t0b_c2_select_next;
     logic t0b_c2_select;
     logic t0b_s10_select_next;
     logic t0b_s10_select;
-    logic t0b_s7_select_next;
-    logic t0b_s7_select;
+    logic t0b_s3_select_next;
+    logic t0b_s3_select;
+    logic t0b_s8_select_next;
+    logic t0b_s8_select;
+    logic t0b_s9_select_next;
+    logic t0b_s9_select;
     logic t0b_t0_select_next;
     logic t0b_t0_select;
-    logic t0b_t1_select_next;
-    logic t0b_t1_select;
-    logic t0b_t2_select_next;
-    logic t0b_t2_select;
-    logic t0c_s0_select_next;
-    logic t0c_s0_select;
-    logic t0c_s3_select_next;
-    logic t0c_s3_select;
+    logic t0c_c2_select_next;
+    logic t0c_c2_select;
+    logic t0c_s1_select_next;
+    logic t0c_s1_select;
     logic t0c_s4_select_next;
     logic t0c_s4_select;
-    logic t0c_s9_select_next;
-    logic t0c_s9_select;
-    logic t0c_t2_select_next;
-    logic t0c_t2_select;
-    logic t0d_c0_select_next;
-    logic t0d_c0_select;
-    logic t0d_s1_select_next;
-    logic t0d_s1_select;
-    logic t0d_s3_select_next;
-    logic t0d_s3_select;
+    logic t0c_s5_select_next;
+    logic t0c_s5_select;
+    logic t0c_s6_select_next;
+    logic t0c_s6_select;
+    logic t0c_s7_select_next;
+    logic t0c_s7_select;
+    logic t0c_t1_select_next;
+    logic t0c_t1_select;
+    logic t0d_c2_select_next;
+    logic t0d_c2_select;
+    logic t0d_s10_select_next;
+    logic t0d_s10_select;
     logic t0d_s4_select_next;
     logic t0d_s4_select;
-    logic t0d_s5_select_next;
-    logic t0d_s5_select;
-    logic t0d_s9_select_next;
-    logic t0d_s9_select;
-    logic t0d_t2_select_next;
-    logic t0d_t2_select;
-    logic t1_floor_next;
-    logic t1_floor;
+    logic t0d_s7_select_next;
+    logic t0d_s7_select;
+    logic t0d_t1_select_next;
+    logic t0d_t1_select;
     logic t1_scaled_next;
     logic t1_scaled;
-    logic t1a_s2_select_next;
-    logic t1a_s2_select;
-    logic t1a_s8_select_next;
-    logic t1a_s8_select;
-    logic t1a_t1_select_next;
-    logic t1a_t1_select;
+    logic t1a_r0_select_next;
+    logic t1a_r0_select;
+    logic t1a_s0_select_next;
+    logic t1a_s0_select;
+    logic t1a_s3_select_next;
+    logic t1a_s3_select;
+    logic t1a_s6_select_next;
+    logic t1a_s6_select;
     logic t1b_c0_select_next;
     logic t1b_c0_select;
-    logic t1b_c2_select_next;
-    logic t1b_c2_select;
-    logic t1b_s6_select_next;
-    logic t1b_s6_select;
-    logic t1b_s7_select_next;
-    logic t1b_s7_select;
-    logic t1b_t0_select_next;
-    logic t1b_t0_select;
+    logic t1b_s10_select_next;
+    logic t1b_s10_select;
+    logic t1b_s1_select_next;
+    logic t1b_s1_select;
+    logic t1b_s4_select_next;
+    logic t1b_s4_select;
+    logic t1b_s8_select_next;
+    logic t1b_s8_select;
+    logic t1b_s9_select_next;
+    logic t1b_s9_select;
     logic t1b_t1_select_next;
     logic t1b_t1_select;
-    logic t1c_c0_select_next;
-    logic t1c_c0_select;
-    logic t1c_s0_select_next;
-    logic t1c_s0_select;
+    logic t1b_t2_select_next;
+    logic t1b_t2_select;
+    logic t1c_c1_select_next;
+    logic t1c_c1_select;
     logic t1c_s1_select_next;
     logic t1c_s1_select;
+    logic t1c_s2_select_next;
+    logic t1c_s2_select;
     logic t1c_s3_select_next;
     logic t1c_s3_select;
     logic t1c_s4_select_next;
     logic t1c_s4_select;
     logic t1c_s5_select_next;
     logic t1c_s5_select;
-    logic t1c_s9_select_next;
-    logic t1c_s9_select;
-    logic t1d_c0_select_next;
-    logic t1d_c0_select;
-    logic t1d_s0_select_next;
-    logic t1d_s0_select;
-    logic t1d_s1_select_next;
-    logic t1d_s1_select;
-    logic t1d_s3_select_next;
-    logic t1d_s3_select;
-    logic t1d_s4_select_next;
-    logic t1d_s4_select;
+    logic t1c_s6_select_next;
+    logic t1c_s6_select;
+    logic t1c_s7_select_next;
+    logic t1c_s7_select;
+    logic t1c_t0_select_next;
+    logic t1c_t0_select;
+    logic t1c_t1_select_next;
+    logic t1c_t1_select;
+    logic t1d_c2_select_next;
+    logic t1d_c2_select;
+    logic t1d_s2_select_next;
+    logic t1d_s2_select;
     logic t1d_s5_select_next;
     logic t1d_s5_select;
-    logic t1d_t2_select_next;
-    logic t1d_t2_select;
+    logic t1d_s9_select_next;
+    logic t1d_s9_select;
+    logic t1d_t1_select_next;
+    logic t1d_t1_select;
     logic t2_scaled_next;
     logic t2_scaled;
-    logic t2a_s2_select_next;
-    logic t2a_s2_select;
-    logic t2a_s8_select_next;
-    logic t2a_s8_select;
-    logic t2a_t1_select_next;
-    logic t2a_t1_select;
-    logic t2b_c0_select_next;
-    logic t2b_c0_select;
+    logic t2a_s0_select_next;
+    logic t2a_s0_select;
+    logic t2a_s3_select_next;
+    logic t2a_s3_select;
+    logic t2a_s6_select_next;
+    logic t2a_s6_select;
+    logic t2a_t0_select_next;
+    logic t2a_t0_select;
     logic t2b_c1_select_next;
     logic t2b_c1_select;
-    logic t2b_s0_select_next;
-    logic t2b_s0_select;
     logic t2b_s10_select_next;
     logic t2b_s10_select;
-    logic t2b_s2_select_next;
-    logic t2b_s2_select;
-    logic t2b_s6_select_next;
-    logic t2b_s6_select;
+    logic t2b_s8_select_next;
+    logic t2b_s8_select;
+    logic t2b_s9_select_next;
+    logic t2b_s9_select;
     logic t2b_t0_select_next;
     logic t2b_t0_select;
-    logic t2b_t1_select_next;
-    logic t2b_t1_select;
-    logic t2c_s0_select_next;
-    logic t2c_s0_select;
+    logic t2b_t2_select_next;
+    logic t2b_t2_select;
+    logic t2c_c2_select_next;
+    logic t2c_c2_select;
     logic t2c_s1_select_next;
     logic t2c_s1_select;
-    logic t2c_s3_select_next;
-    logic t2c_s3_select;
+    logic t2c_s2_select_next;
+    logic t2c_s2_select;
     logic t2c_s4_select_next;
     logic t2c_s4_select;
     logic t2c_s5_select_next;
     logic t2c_s5_select;
+    logic t2c_s7_select_next;
+    logic t2c_s7_select;
+    logic t2c_t1_select_next;
+    logic t2c_t1_select;
     logic t2c_t2_select_next;
     logic t2c_t2_select;
+    logic t2d_c2_select_next;
+    logic t2d_c2_select;
     logic t2d_s1_select_next;
     logic t2d_s1_select;
     logic t2d_s3_select_next;
     logic t2d_s3_select;
     logic t2d_s4_select_next;
     logic t2d_s4_select;
-    logic t2d_t2_select_next;
-    logic t2d_t2_select;
-    logic write_s0_c0_select_next;
-    logic write_s0_c0_select;
+    logic t2d_s5_select_next;
+    logic t2d_s5_select;
+    logic t2d_t1_select_next;
+    logic t2d_t1_select;
     logic write_s0_select_next;
     logic write_s0_select;
-    logic write_s0_t2_select_next;
-    logic write_s0_t2_select;
-    logic write_s10_c0_select_next;
-    logic write_s10_c0_select;
+    logic write_s10_c2_select_next;
+    logic write_s10_c2_select;
     logic write_s10_select_next;
     logic write_s10_select;
     logic write_s10_t0_select_next;
     logic write_s10_t0_select;
+    logic write_s10_t2_select_next;
+    logic write_s10_t2_select;
     logic write_s1_select_next;
     logic write_s1_select;
-    logic write_s1_t2_select_next;
-    logic write_s1_t2_select;
+    logic write_s1_t1_select_next;
+    logic write_s1_t1_select;
+    logic write_s2_c2_select_next;
+    logic write_s2_c2_select;
     logic write_s2_select_next;
     logic write_s2_select;
     logic write_s2_t1_select_next;
     logic write_s2_t1_select;
-    logic write_s3_c0_select_next;
-    logic write_s3_c0_select;
+    logic write_s3_c2_select_next;
+    logic write_s3_c2_select;
     logic write_s3_select_next;
     logic write_s3_select;
-    logic write_s3_t1_select_next;
-    logic write_s3_t1_select;
-    logic write_s4_c0_select_next;
-    logic write_s4_c0_select;
+    logic write_s3_t0_select_next;
+    logic write_s3_t0_select;
     logic write_s4_select_next;
     logic write_s4_select;
-    logic write_s4_t1_select_next;
-    logic write_s4_t1_select;
     logic write_s4_t2_select_next;
     logic write_s4_t2_select;
+    logic write_s5_c2_select_next;
+    logic write_s5_c2_select;
     logic write_s5_select_next;
     logic write_s5_select;
-    logic write_s6_c1_select_next;
-    logic write_s6_c1_select;
-    logic write_s6_c2_select_next;
-    logic write_s6_c2_select;
+    logic write_s5_t1_select_next;
+    logic write_s5_t1_select;
     logic write_s6_select_next;
     logic write_s6_select;
-    logic write_s6_t2_select_next;
-    logic write_s6_t2_select;
+    logic write_s6_t0_select_next;
+    logic write_s6_t0_select;
+    logic write_s6_t1_select_next;
+    logic write_s6_t1_select;
     logic write_s7_c2_select_next;
     logic write_s7_c2_select;
     logic write_s7_select_next;
     logic write_s7_select;
-    logic write_s7_t0_select_next;
-    logic write_s7_t0_select;
+    logic write_s7_t1_select_next;
+    logic write_s7_t1_select;
+    logic write_s8_c0_select_next;
+    logic write_s8_c0_select;
     logic write_s8_select_next;
     logic write_s8_select;
+    logic write_s8_t0_select_next;
+    logic write_s8_t0_select;
+    logic write_s8_t2_select_next;
+    logic write_s8_t2_select;
+    logic write_s9_c1_select_next;
+    logic write_s9_c1_select;
     logic write_s9_select_next;
     logic write_s9_select;
+    logic write_s9_t1_select_next;
+    logic write_s9_t1_select;
 
     always_comb begin
         beta0_select_next = 1'b0;
         beta_x_select_next = 1'b0;
-        guard_c2_select_next = 1'b0;
+        guard_c1_select_next = 1'b0;
         guard_clear_select_next = 1'b0;
         guard_r0_select_next = 1'b0;
         guard_t0_select_next = 1'b0;
-        guard_t1_select_next = 1'b0;
         r0_det_next = 1'b0;
-        r0x_t2_select_next = 1'b0;
+        r0x_t0_select_next = 1'b0;
         t0_floor_next = 1'b0;
         t0_scaled_next = 1'b0;
-        t0a_c2_select_next = 1'b0;
-        t0a_r0_select_next = 1'b0;
-        t0a_s2_select_next = 1'b0;
-        t0a_s8_select_next = 1'b0;
-        t0a_t1_select_next = 1'b0;
-        t0a_t2_select_next = 1'b0;
+        t0a_s0_select_next = 1'b0;
+        t0a_s3_select_next = 1'b0;
+        t0a_s6_select_next = 1'b0;
+        t0a_t0_select_next = 1'b0;
+        t0b_c0_select_next = 1'b0;
         t0b_c2_select_next = 1'b0;
         t0b_s10_select_next = 1'b0;
-        t0b_s7_select_next = 1'b0;
+        t0b_s3_select_next = 1'b0;
+        t0b_s8_select_next = 1'b0;
+        t0b_s9_select_next = 1'b0;
         t0b_t0_select_next = 1'b0;
-        t0b_t1_select_next = 1'b0;
-        t0b_t2_select_next = 1'b0;
-        t0c_s0_select_next = 1'b0;
-        t0c_s3_select_next = 1'b0;
+        t0c_c2_select_next = 1'b0;
+        t0c_s1_select_next = 1'b0;
         t0c_s4_select_next = 1'b0;
-        t0c_s9_select_next = 1'b0;
-        t0c_t2_select_next = 1'b0;
-        t0d_c0_select_next = 1'b0;
-        t0d_s1_select_next = 1'b0;
-        t0d_s3_select_next = 1'b0;
+        t0c_s5_select_next = 1'b0;
+        t0c_s6_select_next = 1'b0;
+        t0c_s7_select_next = 1'b0;
+        t0c_t1_select_next = 1'b0;
+        t0d_c2_select_next = 1'b0;
+        t0d_s10_select_next = 1'b0;
         t0d_s4_select_next = 1'b0;
-        t0d_s5_select_next = 1'b0;
-        t0d_s9_select_next = 1'b0;
-        t0d_t2_select_next = 1'b0;
-        t1_floor_next = 1'b0;
+        t0d_s7_select_next = 1'b0;
+        t0d_t1_select_next = 1'b0;
         t1_scaled_next = 1'b0;
-        t1a_s2_select_next = 1'b0;
-        t1a_s8_select_next = 1'b0;
-        t1a_t1_select_next = 1'b0;
+        t1a_r0_select_next = 1'b0;
+        t1a_s0_select_next = 1'b0;
+        t1a_s3_select_next = 1'b0;
+        t1a_s6_select_next = 1'b0;
         t1b_c0_select_next = 1'b0;
-        t1b_c2_select_next = 1'b0;
-        t1b_s6_select_next = 1'b0;
-        t1b_s7_select_next = 1'b0;
-        t1b_t0_select_next = 1'b0;
+        t1b_s10_select_next = 1'b0;
+        t1b_s1_select_next = 1'b0;
+        t1b_s4_select_next = 1'b0;
+        t1b_s8_select_next = 1'b0;
+        t1b_s9_select_next = 1'b0;
         t1b_t1_select_next = 1'b0;
-        t1c_c0_select_next = 1'b0;
-        t1c_s0_select_next = 1'b0;
+        t1b_t2_select_next = 1'b0;
+        t1c_c1_select_next = 1'b0;
         t1c_s1_select_next = 1'b0;
+        t1c_s2_select_next = 1'b0;
         t1c_s3_select_next = 1'b0;
         t1c_s4_select_next = 1'b0;
         t1c_s5_select_next = 1'b0;
-        t1c_s9_select_next = 1'b0;
-        t1d_c0_select_next = 1'b0;
-        t1d_s0_select_next = 1'b0;
-        t1d_s1_select_next = 1'b0;
-        t1d_s3_select_next = 1'b0;
-        t1d_s4_select_next = 1'b0;
+        t1c_s6_select_next = 1'b0;
+        t1c_s7_select_next = 1'b0;
+        t1c_t0_select_next = 1'b0;
+        t1c_t1_select_next = 1'b0;
+        t1d_c2_select_next = 1'b0;
+        t1d_s2_select_next = 1'b0;
         t1d_s5_select_next = 1'b0;
-        t1d_t2_select_next = 1'b0;
+        t1d_s9_select_next = 1'b0;
+        t1d_t1_select_next = 1'b0;
         t2_scaled_next = 1'b0;
-        t2a_s2_select_next = 1'b0;
-        t2a_s8_select_next = 1'b0;
-        t2a_t1_select_next = 1'b0;
-        t2b_c0_select_next = 1'b0;
+        t2a_s0_select_next = 1'b0;
+        t2a_s3_select_next = 1'b0;
+        t2a_s6_select_next = 1'b0;
+        t2a_t0_select_next = 1'b0;
         t2b_c1_select_next = 1'b0;
-        t2b_s0_select_next = 1'b0;
         t2b_s10_select_next = 1'b0;
-        t2b_s2_select_next = 1'b0;
-        t2b_s6_select_next = 1'b0;
+        t2b_s8_select_next = 1'b0;
+        t2b_s9_select_next = 1'b0;
         t2b_t0_select_next = 1'b0;
-        t2b_t1_select_next = 1'b0;
-        t2c_s0_select_next = 1'b0;
+        t2b_t2_select_next = 1'b0;
+        t2c_c2_select_next = 1'b0;
         t2c_s1_select_next = 1'b0;
-        t2c_s3_select_next = 1'b0;
+        t2c_s2_select_next = 1'b0;
         t2c_s4_select_next = 1'b0;
         t2c_s5_select_next = 1'b0;
+        t2c_s7_select_next = 1'b0;
+        t2c_t1_select_next = 1'b0;
         t2c_t2_select_next = 1'b0;
+        t2d_c2_select_next = 1'b0;
         t2d_s1_select_next = 1'b0;
         t2d_s3_select_next = 1'b0;
         t2d_s4_select_next = 1'b0;
-        t2d_t2_select_next = 1'b0;
-        write_s0_c0_select_next = 1'b0;
+        t2d_s5_select_next = 1'b0;
+        t2d_t1_select_next = 1'b0;
         write_s0_select_next = 1'b0;
-        write_s0_t2_select_next = 1'b0;
-        write_s10_c0_select_next = 1'b0;
+        write_s10_c2_select_next = 1'b0;
         write_s10_select_next = 1'b0;
         write_s10_t0_select_next = 1'b0;
+        write_s10_t2_select_next = 1'b0;
         write_s1_select_next = 1'b0;
-        write_s1_t2_select_next = 1'b0;
+        write_s1_t1_select_next = 1'b0;
+        write_s2_c2_select_next = 1'b0;
         write_s2_select_next = 1'b0;
         write_s2_t1_select_next = 1'b0;
-        write_s3_c0_select_next = 1'b0;
+        write_s3_c2_select_next = 1'b0;
         write_s3_select_next = 1'b0;
-        write_s3_t1_select_next = 1'b0;
-        write_s4_c0_select_next = 1'b0;
+        write_s3_t0_select_next = 1'b0;
         write_s4_select_next = 1'b0;
-        write_s4_t1_select_next = 1'b0;
         write_s4_t2_select_next = 1'b0;
+        write_s5_c2_select_next = 1'b0;
         write_s5_select_next = 1'b0;
-        write_s6_c1_select_next = 1'b0;
-        write_s6_c2_select_next = 1'b0;
+        write_s5_t1_select_next = 1'b0;
         write_s6_select_next = 1'b0;
-        write_s6_t2_select_next = 1'b0;
+        write_s6_t0_select_next = 1'b0;
+        write_s6_t1_select_next = 1'b0;
         write_s7_c2_select_next = 1'b0;
         write_s7_select_next = 1'b0;
-        write_s7_t0_select_next = 1'b0;
+        write_s7_t1_select_next = 1'b0;
+        write_s8_c0_select_next = 1'b0;
         write_s8_select_next = 1'b0;
+        write_s8_t0_select_next = 1'b0;
+        write_s8_t2_select_next = 1'b0;
+        write_s9_c1_select_next = 1'b0;
         write_s9_select_next = 1'b0;
+        write_s9_t1_select_next = 1'b0;
         case (slot_next)
             6'd2: begin
-                write_s0_c0_select_next = 1'b1;
                 write_s0_select_next = 1'b1;
-                write_s6_c1_select_next = 1'b1;
-                write_s6_select_next = 1'b1;
-                write_s7_c2_select_next = 1'b1;
-                write_s7_select_next = 1'b1;
+                write_s10_c2_select_next = 1'b1;
+                write_s10_select_next = 1'b1;
+                write_s1_select_next = 1'b1;
             end
             6'd3: begin
                 beta_x_select_next = 1'b1;
+                t0_floor_next = 1'b1;
                 t0_scaled_next = 1'b1;
-                t0a_c2_select_next = 1'b1;
-                t0b_s7_select_next = 1'b1;
-                t1_floor_next = 1'b1;
+                t0a_s0_select_next = 1'b1;
+                t0b_s10_select_next = 1'b1;
+                t0c_c2_select_next = 1'b1;
+                t0d_c2_select_next = 1'b1;
                 t1_scaled_next = 1'b1;
-                t1b_s6_select_next = 1'b1;
-                t1c_c0_select_next = 1'b1;
-                t1d_c0_select_next = 1'b1;
+                t1a_s0_select_next = 1'b1;
+                t1b_c0_select_next = 1'b1;
+                t1c_s1_select_next = 1'b1;
+                t1d_c2_select_next = 1'b1;
                 t2_scaled_next = 1'b1;
-                t2b_s0_select_next = 1'b1;
-                write_s1_select_next = 1'b1;
+                t2a_s0_select_next = 1'b1;
+                t2b_c1_select_next = 1'b1;
+                t2c_s1_select_next = 1'b1;
+                t2d_s1_select_next = 1'b1;
+                write_s2_c2_select_next = 1'b1;
                 write_s2_select_next = 1'b1;
-                write_s3_c0_select_next = 1'b1;
-                write_s3_select_next = 1'b1;
+                write_s8_c0_select_next = 1'b1;
+                write_s8_select_next = 1'b1;
             end
             6'd4: begin
                 t0_scaled_next = 1'b1;
-                t0a_s2_select_next = 1'b1;
-                t0b_c2_select_next = 1'b1;
-                t0c_s0_select_next = 1'b1;
-                t0d_s1_select_next = 1'b1;
+                t0a_s0_select_next = 1'b1;
+                t0b_c0_select_next = 1'b1;
+                t0c_c2_select_next = 1'b1;
+                t0d_c2_select_next = 1'b1;
                 t1_scaled_next = 1'b1;
-                t1a_s2_select_next = 1'b1;
-                t1b_c2_select_next = 1'b1;
-                t1c_c0_select_next = 1'b1;
-                t1d_s3_select_next = 1'b1;
-                write_s4_c0_select_next = 1'b1;
+                t1a_s0_select_next = 1'b1;
+                t1b_s1_select_next = 1'b1;
+                t1c_c1_select_next = 1'b1;
+                t1d_s2_select_next = 1'b1;
+                t2_scaled_next = 1'b1;
+                t2a_s0_select_next = 1'b1;
+                t2b_s8_select_next = 1'b1;
+                t2d_c2_select_next = 1'b1;
+                write_s3_c2_select_next = 1'b1;
+                write_s3_select_next = 1'b1;
                 write_s4_select_next = 1'b1;
-                write_s5_select_next = 1'b1;
             end
             6'd5: begin
                 t0_scaled_next = 1'b1;
-                t0a_s2_select_next = 1'b1;
+                t0a_s0_select_next = 1'b1;
                 t0b_c2_select_next = 1'b1;
                 t0c_s4_select_next = 1'b1;
-                t0d_s5_select_next = 1'b1;
-                t1_scaled_next = 1'b1;
-                t1a_s2_select_next = 1'b1;
-                t1b_c0_select_next = 1'b1;
-                t1c_s4_select_next = 1'b1;
-                t1d_s0_select_next = 1'b1;
+                t0d_s4_select_next = 1'b1;
                 t2_scaled_next = 1'b1;
-                t2a_s2_select_next = 1'b1;
+                t2a_s0_select_next = 1'b1;
                 t2b_c1_select_next = 1'b1;
-                t2c_s5_select_next = 1'b1;
+                t2c_s1_select_next = 1'b1;
                 t2d_s3_select_next = 1'b1;
+                write_s8_c0_select_next = 1'b1;
+                write_s8_select_next = 1'b1;
             end
             6'd6: begin
+                t0_scaled_next = 1'b1;
+                t0a_s0_select_next = 1'b1;
+                t0b_s8_select_next = 1'b1;
+                t0c_c2_select_next = 1'b1;
+                t0d_c2_select_next = 1'b1;
                 t1_scaled_next = 1'b1;
-                t1a_s2_select_next = 1'b1;
+                t1a_s0_select_next = 1'b1;
                 t1b_c0_select_next = 1'b1;
-                t1c_s1_select_next = 1'b1;
-                t1d_s5_select_next = 1'b1;
+                t1c_s3_select_next = 1'b1;
+                t1d_s2_select_next = 1'b1;
                 t2_scaled_next = 1'b1;
-                t2a_s2_select_next = 1'b1;
-                t2b_c0_select_next = 1'b1;
-                t2c_s0_select_next = 1'b1;
-                t2d_s3_select_next = 1'b1;
-                write_s6_c2_select_next = 1'b1;
-                write_s6_select_next = 1'b1;
-                write_s7_select_next = 1'b1;
+                t2a_s0_select_next = 1'b1;
+                t2b_c1_select_next = 1'b1;
+                t2c_c2_select_next = 1'b1;
+                t2d_s1_select_next = 1'b1;
+                write_s5_c2_select_next = 1'b1;
+                write_s5_select_next = 1'b1;
             end
             6'd7: begin
                 t0_scaled_next = 1'b1;
-                t0a_s2_select_next = 1'b1;
-                t0b_c2_select_next = 1'b1;
-                t0c_s0_select_next = 1'b1;
-                t0d_s5_select_next = 1'b1;
+                t0a_s0_select_next = 1'b1;
+                t0b_c0_select_next = 1'b1;
+                t0c_s1_select_next = 1'b1;
+                t0d_s4_select_next = 1'b1;
                 t1_scaled_next = 1'b1;
-                t1a_s2_select_next = 1'b1;
+                t1a_s0_select_next = 1'b1;
                 t1b_c0_select_next = 1'b1;
                 t1c_s5_select_next = 1'b1;
-                t1d_s5_select_next = 1'b1;
+                t1d_s2_select_next = 1'b1;
                 t2_scaled_next = 1'b1;
-                t2a_s2_select_next = 1'b1;
+                t2a_s0_select_next = 1'b1;
                 t2b_c1_select_next = 1'b1;
-                t2c_s4_select_next = 1'b1;
-                t2d_s4_select_next = 1'b1;
+                t2c_s5_select_next = 1'b1;
+                t2d_s3_select_next = 1'b1;
+                write_s10_c2_select_next = 1'b1;
+                write_s10_select_next = 1'b1;
             end
             6'd8: begin
                 t0_scaled_next = 1'b1;
-                t0a_t1_select_next = 1'b1;
-                t0b_t0_select_next = 1'b1;
-                t0c_t2_select_next = 1'b1;
-                t0d_t2_select_next = 1'b1;
-                t1_scaled_next = 1'b1;
-                t1a_s2_select_next = 1'b1;
-                t1b_c2_select_next = 1'b1;
-                t1c_s0_select_next = 1'b1;
-                t1d_s0_select_next = 1'b1;
+                t0a_s0_select_next = 1'b1;
+                t0b_s10_select_next = 1'b1;
+                t0c_s5_select_next = 1'b1;
+                t0d_s4_select_next = 1'b1;
                 t2_scaled_next = 1'b1;
-                t2a_s2_select_next = 1'b1;
-                t2b_c1_select_next = 1'b1;
-                t2c_s4_select_next = 1'b1;
-                t2d_s1_select_next = 1'b1;
-                write_s10_c0_select_next = 1'b1;
+                t2a_t0_select_next = 1'b1;
+                t2b_t2_select_next = 1'b1;
+                t2c_t1_select_next = 1'b1;
+                t2d_t1_select_next = 1'b1;
+                write_s10_c2_select_next = 1'b1;
                 write_s10_select_next = 1'b1;
+                write_s6_select_next = 1'b1;
+                write_s6_t0_select_next = 1'b1;
+                write_s7_select_next = 1'b1;
+                write_s7_t1_select_next = 1'b1;
+                write_s8_c0_select_next = 1'b1;
                 write_s8_select_next = 1'b1;
+                write_s9_c1_select_next = 1'b1;
                 write_s9_select_next = 1'b1;
             end
             6'd9: begin
                 t0_scaled_next = 1'b1;
-                t0a_s2_select_next = 1'b1;
-                t0b_s10_select_next = 1'b1;
+                t0a_s0_select_next = 1'b1;
+                t0b_c0_select_next = 1'b1;
                 t0c_s4_select_next = 1'b1;
-                t0d_c0_select_next = 1'b1;
+                t0d_c2_select_next = 1'b1;
                 t1_scaled_next = 1'b1;
-                t1a_s2_select_next = 1'b1;
-                t1b_s7_select_next = 1'b1;
-                t1c_s5_select_next = 1'b1;
-                t1d_c0_select_next = 1'b1;
+                t1a_s0_select_next = 1'b1;
+                t1b_s10_select_next = 1'b1;
+                t1c_s3_select_next = 1'b1;
+                t1d_c2_select_next = 1'b1;
                 t2_scaled_next = 1'b1;
-                t2a_s2_select_next = 1'b1;
-                t2b_c1_select_next = 1'b1;
-                t2c_s3_select_next = 1'b1;
+                t2a_s0_select_next = 1'b1;
+                t2b_s9_select_next = 1'b1;
+                t2c_s1_select_next = 1'b1;
+                t2d_c2_select_next = 1'b1;
+                write_s10_c2_select_next = 1'b1;
                 write_s10_select_next = 1'b1;
-                write_s10_t0_select_next = 1'b1;
-                write_s3_c0_select_next = 1'b1;
+                write_s1_select_next = 1'b1;
+                write_s1_t1_select_next = 1'b1;
                 write_s3_select_next = 1'b1;
+                write_s3_t0_select_next = 1'b1;
                 write_s4_select_next = 1'b1;
-                write_s4_t1_select_next = 1'b1;
-                write_s7_c2_select_next = 1'b1;
-                write_s7_select_next = 1'b1;
+                write_s4_t2_select_next = 1'b1;
+                write_s9_c1_select_next = 1'b1;
+                write_s9_select_next = 1'b1;
             end
             6'd10: begin
                 t0_scaled_next = 1'b1;
-                t0a_s2_select_next = 1'b1;
-                t0b_s7_select_next = 1'b1;
-                t0c_s0_select_next = 1'b1;
-                t0d_s3_select_next = 1'b1;
+                t0a_s0_select_next = 1'b1;
+                t0b_s8_select_next = 1'b1;
+                t0c_s5_select_next = 1'b1;
+                t0d_s10_select_next = 1'b1;
                 t1_scaled_next = 1'b1;
-                t1a_s2_select_next = 1'b1;
-                t1b_s6_select_next = 1'b1;
-                t1c_s1_select_next = 1'b1;
-                t1d_s3_select_next = 1'b1;
+                t1a_s0_select_next = 1'b1;
+                t1b_s9_select_next = 1'b1;
+                t1c_s2_select_next = 1'b1;
                 t2_scaled_next = 1'b1;
-                t2a_s8_select_next = 1'b1;
+                t2a_s6_select_next = 1'b1;
                 t2b_t0_select_next = 1'b1;
-                t2c_s4_select_next = 1'b1;
-                t2d_t2_select_next = 1'b1;
-                write_s1_select_next = 1'b1;
-                write_s1_t2_select_next = 1'b1;
-                write_s2_select_next = 1'b1;
-                write_s2_t1_select_next = 1'b1;
+                t2c_s1_select_next = 1'b1;
+                t2d_s1_select_next = 1'b1;
+                write_s8_select_next = 1'b1;
+                write_s8_t2_select_next = 1'b1;
             end
             6'd11: begin
+                t0_floor_next = 1'b1;
                 t0_scaled_next = 1'b1;
-                t0a_s8_select_next = 1'b1;
-                t0b_s10_select_next = 1'b1;
-                t0c_t2_select_next = 1'b1;
-                t0d_s9_select_next = 1'b1;
+                t0a_s6_select_next = 1'b1;
+                t0b_s3_select_next = 1'b1;
+                t0c_t1_select_next = 1'b1;
+                t0d_t1_select_next = 1'b1;
                 t1_scaled_next = 1'b1;
-                t1a_s8_select_next = 1'b1;
-                t1b_t1_select_next = 1'b1;
-                t1c_s9_select_next = 1'b1;
-                t1d_s1_select_next = 1'b1;
+                t1a_s6_select_next = 1'b1;
+                t1b_s4_select_next = 1'b1;
+                t1c_s1_select_next = 1'b1;
+                t1d_t1_select_next = 1'b1;
                 t2_scaled_next = 1'b1;
-                t2a_s8_select_next = 1'b1;
-                t2b_s2_select_next = 1'b1;
-                t2c_s4_select_next = 1'b1;
-                t2d_t2_select_next = 1'b1;
-                write_s0_select_next = 1'b1;
-                write_s0_t2_select_next = 1'b1;
+                t2a_s6_select_next = 1'b1;
+                t2b_s8_select_next = 1'b1;
+                t2c_s7_select_next = 1'b1;
+                t2d_t1_select_next = 1'b1;
+                write_s10_select_next = 1'b1;
+                write_s10_t2_select_next = 1'b1;
+                write_s5_select_next = 1'b1;
+                write_s5_t1_select_next = 1'b1;
+                write_s8_select_next = 1'b1;
+                write_s8_t0_select_next = 1'b1;
             end
             6'd12: begin
                 t0_scaled_next = 1'b1;
-                t0a_s8_select_next = 1'b1;
-                t0b_t2_select_next = 1'b1;
-                t0c_s4_select_next = 1'b1;
-                t0d_s4_select_next = 1'b1;
-                t1_floor_next = 1'b1;
+                t0a_s6_select_next = 1'b1;
+                t0b_s10_select_next = 1'b1;
+                t0c_t1_select_next = 1'b1;
+                t0d_s7_select_next = 1'b1;
                 t1_scaled_next = 1'b1;
-                t1a_s8_select_next = 1'b1;
-                t1b_t1_select_next = 1'b1;
-                t1c_s1_select_next = 1'b1;
-                t1d_s1_select_next = 1'b1;
+                t1a_s6_select_next = 1'b1;
+                t1b_s8_select_next = 1'b1;
+                t1c_t1_select_next = 1'b1;
+                t1d_t1_select_next = 1'b1;
                 t2_scaled_next = 1'b1;
-                t2a_s8_select_next = 1'b1;
+                t2a_s6_select_next = 1'b1;
                 t2b_t0_select_next = 1'b1;
-                t2c_s0_select_next = 1'b1;
+                t2c_s7_select_next = 1'b1;
                 t2d_s1_select_next = 1'b1;
+                write_s2_select_next = 1'b1;
+                write_s2_t1_select_next = 1'b1;
+                write_s8_select_next = 1'b1;
+                write_s8_t2_select_next = 1'b1;
             end
             6'd13: begin
-                t0_scaled_next = 1'b1;
-                t0a_s8_select_next = 1'b1;
-                t0b_t2_select_next = 1'b1;
-                t0c_s4_select_next = 1'b1;
-                t0d_s9_select_next = 1'b1;
                 t1_scaled_next = 1'b1;
-                t1a_s8_select_next = 1'b1;
-                t1b_t1_select_next = 1'b1;
-                t1c_s0_select_next = 1'b1;
-                t1d_s0_select_next = 1'b1;
-                write_s7_select_next = 1'b1;
-                write_s7_t0_select_next = 1'b1;
+                t1a_s6_select_next = 1'b1;
+                t1b_s8_select_next = 1'b1;
+                t1c_s2_select_next = 1'b1;
+                t1d_s5_select_next = 1'b1;
+                t2_scaled_next = 1'b1;
+                t2a_s6_select_next = 1'b1;
+                t2b_t0_select_next = 1'b1;
+                t2c_s2_select_next = 1'b1;
+                t2d_s1_select_next = 1'b1;
+                write_s8_select_next = 1'b1;
+                write_s8_t2_select_next = 1'b1;
             end
             6'd14: begin
-                t1_scaled_next = 1'b1;
-                t1a_s8_select_next = 1'b1;
-                t1b_t0_select_next = 1'b1;
-                t1c_s4_select_next = 1'b1;
-                t1d_t2_select_next = 1'b1;
-                t2_scaled_next = 1'b1;
-                t2a_s8_select_next = 1'b1;
-                t2b_t1_select_next = 1'b1;
-                t2c_s1_select_next = 1'b1;
-                t2d_t2_select_next = 1'b1;
-                write_s1_select_next = 1'b1;
-                write_s1_t2_select_next = 1'b1;
+                write_s10_select_next = 1'b1;
+                write_s10_t2_select_next = 1'b1;
+                write_s3_select_next = 1'b1;
+                write_s3_t0_select_next = 1'b1;
+                write_s9_select_next = 1'b1;
+                write_s9_t1_select_next = 1'b1;
             end
             6'd15: begin
                 t0_scaled_next = 1'b1;
-                t0a_s8_select_next = 1'b1;
-                t0b_t1_select_next = 1'b1;
-                t0c_s9_select_next = 1'b1;
-                t0d_s1_select_next = 1'b1;
-                t2_scaled_next = 1'b1;
-                t2a_s8_select_next = 1'b1;
-                t2b_t0_select_next = 1'b1;
-                t2c_s0_select_next = 1'b1;
-                t2d_s1_select_next = 1'b1;
-                write_s4_select_next = 1'b1;
-                write_s4_t2_select_next = 1'b1;
-            end
-            6'd16: begin
-                write_s10_select_next = 1'b1;
-                write_s10_t0_select_next = 1'b1;
-                write_s3_select_next = 1'b1;
-                write_s3_t1_select_next = 1'b1;
-                write_s6_select_next = 1'b1;
-                write_s6_t2_select_next = 1'b1;
-            end
-            6'd17: begin
-                t0_scaled_next = 1'b1;
-                t0a_t1_select_next = 1'b1;
-                t0b_t0_select_next = 1'b1;
-                t0c_s4_select_next = 1'b1;
-                t0d_s4_select_next = 1'b1;
+                t0a_s6_select_next = 1'b1;
+                t0b_s3_select_next = 1'b1;
+                t0c_s1_select_next = 1'b1;
+                t0d_t1_select_next = 1'b1;
                 t1_scaled_next = 1'b1;
-                t1a_t1_select_next = 1'b1;
-                t1b_s6_select_next = 1'b1;
-                t1c_s4_select_next = 1'b1;
-                t1d_t2_select_next = 1'b1;
+                t1a_s6_select_next = 1'b1;
+                t1b_s10_select_next = 1'b1;
+                t1c_s7_select_next = 1'b1;
+                t1d_t1_select_next = 1'b1;
                 t2_scaled_next = 1'b1;
-                t2a_t1_select_next = 1'b1;
-                t2b_s10_select_next = 1'b1;
-                t2c_t2_select_next = 1'b1;
-                t2d_s3_select_next = 1'b1;
+                t2a_s6_select_next = 1'b1;
+                t2b_t0_select_next = 1'b1;
+                t2c_s2_select_next = 1'b1;
+                t2d_t1_select_next = 1'b1;
+                write_s10_select_next = 1'b1;
+                write_s10_t2_select_next = 1'b1;
                 write_s2_select_next = 1'b1;
                 write_s2_t1_select_next = 1'b1;
+            end
+            6'd16: begin
+                t0_floor_next = 1'b1;
+                t0_scaled_next = 1'b1;
+                t0a_t0_select_next = 1'b1;
+                t0b_s10_select_next = 1'b1;
+                t0c_t1_select_next = 1'b1;
+                t0d_t1_select_next = 1'b1;
+                t1_scaled_next = 1'b1;
+                t1a_s6_select_next = 1'b1;
+                t1b_s9_select_next = 1'b1;
+                t1c_s5_select_next = 1'b1;
+                t1d_s2_select_next = 1'b1;
+                t2_scaled_next = 1'b1;
+                t2a_t0_select_next = 1'b1;
+                t2b_s8_select_next = 1'b1;
+                t2c_t2_select_next = 1'b1;
+                write_s3_select_next = 1'b1;
+                write_s3_t0_select_next = 1'b1;
+                write_s4_select_next = 1'b1;
+                write_s4_t2_select_next = 1'b1;
+                write_s5_select_next = 1'b1;
+                write_s5_t1_select_next = 1'b1;
+            end
+            6'd17: begin
+                t1_scaled_next = 1'b1;
+                t1a_s3_select_next = 1'b1;
+                t1b_t2_select_next = 1'b1;
+                t1c_s4_select_next = 1'b1;
+                t1d_s5_select_next = 1'b1;
+                write_s8_select_next = 1'b1;
+                write_s8_t0_select_next = 1'b1;
                 write_s9_select_next = 1'b1;
+                write_s9_t1_select_next = 1'b1;
             end
             6'd18: begin
                 t0_scaled_next = 1'b1;
-                t0a_s2_select_next = 1'b1;
-                t0b_t1_select_next = 1'b1;
-                t0c_s9_select_next = 1'b1;
-                t0d_s9_select_next = 1'b1;
-                t1_floor_next = 1'b1;
+                t0a_s3_select_next = 1'b1;
+                t0b_s9_select_next = 1'b1;
+                t0c_t1_select_next = 1'b1;
+                t0d_t1_select_next = 1'b1;
                 t1_scaled_next = 1'b1;
-                t1a_s2_select_next = 1'b1;
-                t1b_s7_select_next = 1'b1;
-                t1c_s3_select_next = 1'b1;
-                t1d_s3_select_next = 1'b1;
+                t1a_s3_select_next = 1'b1;
+                t1b_t2_select_next = 1'b1;
+                t1c_t1_select_next = 1'b1;
+                t1d_s5_select_next = 1'b1;
                 t2_scaled_next = 1'b1;
-                t2a_s2_select_next = 1'b1;
-                t2b_t0_select_next = 1'b1;
-                t2c_s4_select_next = 1'b1;
-                t2d_s3_select_next = 1'b1;
-            end
-            6'd19: begin
-                t2_scaled_next = 1'b1;
-                t2a_s2_select_next = 1'b1;
-                t2b_t1_select_next = 1'b1;
-                t2c_s4_select_next = 1'b1;
-                t2d_t2_select_next = 1'b1;
-                write_s4_select_next = 1'b1;
-                write_s4_t2_select_next = 1'b1;
+                t2a_s3_select_next = 1'b1;
+                t2b_s8_select_next = 1'b1;
+                t2c_t1_select_next = 1'b1;
+                t2d_s4_select_next = 1'b1;
+                write_s6_select_next = 1'b1;
+                write_s6_t1_select_next = 1'b1;
             end
             6'd20: begin
+                write_s10_select_next = 1'b1;
+                write_s10_t0_select_next = 1'b1;
+                write_s8_select_next = 1'b1;
+                write_s8_t2_select_next = 1'b1;
+                write_s9_select_next = 1'b1;
+                write_s9_t1_select_next = 1'b1;
+            end
+            6'd21: begin
                 t0_scaled_next = 1'b1;
-                t0a_s2_select_next = 1'b1;
-                t0b_t2_select_next = 1'b1;
-                t0c_s9_select_next = 1'b1;
-                t0d_s4_select_next = 1'b1;
+                t0a_s3_select_next = 1'b1;
+                t0b_s8_select_next = 1'b1;
+                t0c_s6_select_next = 1'b1;
+                t0d_t1_select_next = 1'b1;
+                t1_scaled_next = 1'b1;
+                t1a_s3_select_next = 1'b1;
+                t1b_s10_select_next = 1'b1;
+                t1c_s5_select_next = 1'b1;
+                t1d_t1_select_next = 1'b1;
                 t2_scaled_next = 1'b1;
-                t2a_s2_select_next = 1'b1;
-                t2b_t0_select_next = 1'b1;
-                t2c_s3_select_next = 1'b1;
-                t2d_s4_select_next = 1'b1;
+                t2a_s3_select_next = 1'b1;
+                t2b_s9_select_next = 1'b1;
+                t2c_s4_select_next = 1'b1;
+                t2d_t1_select_next = 1'b1;
+                write_s10_select_next = 1'b1;
+                write_s10_t2_select_next = 1'b1;
+                write_s6_select_next = 1'b1;
+                write_s6_t0_select_next = 1'b1;
             end
             6'd22: begin
-                write_s1_select_next = 1'b1;
-                write_s1_t2_select_next = 1'b1;
-                write_s2_select_next = 1'b1;
-                write_s2_t1_select_next = 1'b1;
-                write_s7_select_next = 1'b1;
-                write_s7_t0_select_next = 1'b1;
+                t0_floor_next = 1'b1;
+                t0_scaled_next = 1'b1;
+                t0a_s6_select_next = 1'b1;
+                t0b_s10_select_next = 1'b1;
+                t0c_t1_select_next = 1'b1;
+                t0d_t1_select_next = 1'b1;
+                write_s5_select_next = 1'b1;
+                write_s5_t1_select_next = 1'b1;
             end
             6'd23: begin
                 t0_scaled_next = 1'b1;
-                t0a_t1_select_next = 1'b1;
-                t0b_s7_select_next = 1'b1;
-                t0c_t2_select_next = 1'b1;
-                t0d_t2_select_next = 1'b1;
-                t1_floor_next = 1'b1;
+                t0a_s6_select_next = 1'b1;
+                t0b_t0_select_next = 1'b1;
+                t0c_t1_select_next = 1'b1;
+                t0d_t1_select_next = 1'b1;
                 t1_scaled_next = 1'b1;
-                t1a_t1_select_next = 1'b1;
-                t1b_t0_select_next = 1'b1;
-                t1c_s1_select_next = 1'b1;
-                t1d_s1_select_next = 1'b1;
-                t2_scaled_next = 1'b1;
-                t2a_t1_select_next = 1'b1;
-                t2b_s2_select_next = 1'b1;
-                t2c_t2_select_next = 1'b1;
-                t2d_s1_select_next = 1'b1;
-                write_s2_select_next = 1'b1;
-                write_s2_t1_select_next = 1'b1;
-                write_s9_select_next = 1'b1;
+                t1a_s6_select_next = 1'b1;
+                t1b_t2_select_next = 1'b1;
+                t1c_t1_select_next = 1'b1;
+                t1d_s5_select_next = 1'b1;
+                write_s1_select_next = 1'b1;
+                write_s1_t1_select_next = 1'b1;
             end
             6'd24: begin
                 guard_clear_select_next = 1'b1;
-                write_s6_select_next = 1'b1;
-                write_s6_t2_select_next = 1'b1;
-            end
-            6'd25: begin
-                t1_scaled_next = 1'b1;
-                t1a_s2_select_next = 1'b1;
-                t1b_s6_select_next = 1'b1;
-                t1c_s9_select_next = 1'b1;
-                t1d_t2_select_next = 1'b1;
-                t2_scaled_next = 1'b1;
-                t2a_s2_select_next = 1'b1;
-                t2b_t0_select_next = 1'b1;
-                t2c_s1_select_next = 1'b1;
-                t2d_t2_select_next = 1'b1;
             end
             6'd26: begin
-                write_s0_c0_select_next = 1'b1;
+                guard_c1_select_next = 1'b1;
+                t1_scaled_next = 1'b1;
+                t1a_s6_select_next = 1'b1;
+                t1b_t2_select_next = 1'b1;
+                t1c_s5_select_next = 1'b1;
+                t1d_t1_select_next = 1'b1;
+                t2_scaled_next = 1'b1;
+                t2a_s6_select_next = 1'b1;
+                t2b_t0_select_next = 1'b1;
+                t2c_s1_select_next = 1'b1;
+                t2d_t1_select_next = 1'b1;
                 write_s0_select_next = 1'b1;
-                write_s6_c1_select_next = 1'b1;
-                write_s6_select_next = 1'b1;
-                write_s7_c2_select_next = 1'b1;
-                write_s7_select_next = 1'b1;
+                write_s1_select_next = 1'b1;
+                write_s3_c2_select_next = 1'b1;
+                write_s3_select_next = 1'b1;
             end
             6'd27: begin
-                guard_c2_select_next = 1'b1;
+                t0_floor_next = 1'b1;
                 t0_scaled_next = 1'b1;
-                t0a_c2_select_next = 1'b1;
-                t0b_s7_select_next = 1'b1;
-                t1_floor_next = 1'b1;
+                t0a_s0_select_next = 1'b1;
+                t0b_s3_select_next = 1'b1;
+                t0c_c2_select_next = 1'b1;
+                t0d_c2_select_next = 1'b1;
                 t1_scaled_next = 1'b1;
-                t1b_s6_select_next = 1'b1;
-                t1c_c0_select_next = 1'b1;
-                t1d_c0_select_next = 1'b1;
+                t1a_s0_select_next = 1'b1;
+                t1b_c0_select_next = 1'b1;
+                t1c_s1_select_next = 1'b1;
+                t1d_c2_select_next = 1'b1;
                 t2_scaled_next = 1'b1;
-                t2b_s0_select_next = 1'b1;
-                write_s1_select_next = 1'b1;
+                t2a_s0_select_next = 1'b1;
+                t2b_c1_select_next = 1'b1;
+                t2c_s1_select_next = 1'b1;
+                t2d_s1_select_next = 1'b1;
+                write_s2_c2_select_next = 1'b1;
                 write_s2_select_next = 1'b1;
                 write_s3_select_next = 1'b1;
+                write_s3_t0_select_next = 1'b1;
+                write_s8_c0_select_next = 1'b1;
+                write_s8_select_next = 1'b1;
             end
             6'd28: begin
                 t0_scaled_next = 1'b1;
-                t0a_s2_select_next = 1'b1;
-                t0b_c2_select_next = 1'b1;
-                t0c_s0_select_next = 1'b1;
-                t0d_s3_select_next = 1'b1;
+                t0a_s3_select_next = 1'b1;
+                t0b_t0_select_next = 1'b1;
+                t0c_t1_select_next = 1'b1;
+                t0d_t1_select_next = 1'b1;
                 t1_scaled_next = 1'b1;
-                t1a_s2_select_next = 1'b1;
-                t1b_c2_select_next = 1'b1;
-                t1c_c0_select_next = 1'b1;
-                t1d_s1_select_next = 1'b1;
+                t1a_s0_select_next = 1'b1;
+                t1b_s1_select_next = 1'b1;
+                t1c_c1_select_next = 1'b1;
+                t1d_s2_select_next = 1'b1;
                 t2_scaled_next = 1'b1;
-                t2a_t1_select_next = 1'b1;
-                t2b_t0_select_next = 1'b1;
-                t2c_t2_select_next = 1'b1;
-                t2d_t2_select_next = 1'b1;
-                write_s4_c0_select_next = 1'b1;
+                t2a_s0_select_next = 1'b1;
+                t2b_s8_select_next = 1'b1;
+                t2d_c2_select_next = 1'b1;
                 write_s4_select_next = 1'b1;
+                write_s5_c2_select_next = 1'b1;
                 write_s5_select_next = 1'b1;
+                write_s6_select_next = 1'b1;
+                write_s6_t1_select_next = 1'b1;
+                write_s8_c0_select_next = 1'b1;
                 write_s8_select_next = 1'b1;
-                write_s9_select_next = 1'b1;
             end
             6'd29: begin
                 t0_scaled_next = 1'b1;
-                t0a_s2_select_next = 1'b1;
+                t0a_s0_select_next = 1'b1;
                 t0b_c2_select_next = 1'b1;
                 t0c_s4_select_next = 1'b1;
-                t0d_s5_select_next = 1'b1;
+                t0d_s4_select_next = 1'b1;
                 t1_scaled_next = 1'b1;
-                t1a_s2_select_next = 1'b1;
-                t1b_c0_select_next = 1'b1;
-                t1c_s0_select_next = 1'b1;
-                t1d_s4_select_next = 1'b1;
+                t1a_s0_select_next = 1'b1;
+                t1b_s8_select_next = 1'b1;
+                t1c_s5_select_next = 1'b1;
+                t1d_s5_select_next = 1'b1;
                 t2_scaled_next = 1'b1;
-                t2a_s2_select_next = 1'b1;
+                t2a_s0_select_next = 1'b1;
                 t2b_c1_select_next = 1'b1;
-                t2c_s5_select_next = 1'b1;
-                t2d_s1_select_next = 1'b1;
+                t2c_s1_select_next = 1'b1;
+                t2d_s5_select_next = 1'b1;
+                write_s8_c0_select_next = 1'b1;
+                write_s8_select_next = 1'b1;
             end
             6'd30: begin
                 t0_scaled_next = 1'b1;
-                t0a_s8_select_next = 1'b1;
-                t0b_t1_select_next = 1'b1;
-                t0c_s9_select_next = 1'b1;
-                t0d_t2_select_next = 1'b1;
+                t0a_s0_select_next = 1'b1;
+                t0b_s8_select_next = 1'b1;
+                t0c_c2_select_next = 1'b1;
+                t0d_c2_select_next = 1'b1;
                 t1_scaled_next = 1'b1;
-                t1a_s2_select_next = 1'b1;
+                t1a_s0_select_next = 1'b1;
                 t1b_c0_select_next = 1'b1;
-                t1c_s3_select_next = 1'b1;
-                t1d_s5_select_next = 1'b1;
+                t1c_s5_select_next = 1'b1;
+                t1d_s2_select_next = 1'b1;
                 t2_scaled_next = 1'b1;
-                t2a_s2_select_next = 1'b1;
-                t2b_c0_select_next = 1'b1;
-                t2c_s0_select_next = 1'b1;
-                t2d_s1_select_next = 1'b1;
-                write_s6_c1_select_next = 1'b1;
-                write_s6_select_next = 1'b1;
+                t2a_s0_select_next = 1'b1;
+                t2b_c1_select_next = 1'b1;
+                t2c_s1_select_next = 1'b1;
+                t2d_c2_select_next = 1'b1;
                 write_s7_c2_select_next = 1'b1;
                 write_s7_select_next = 1'b1;
             end
             6'd31: begin
                 t0_scaled_next = 1'b1;
-                t0a_s2_select_next = 1'b1;
+                t0a_s0_select_next = 1'b1;
                 t0b_c2_select_next = 1'b1;
-                t0c_s0_select_next = 1'b1;
-                t0d_s5_select_next = 1'b1;
+                t0c_s4_select_next = 1'b1;
+                t0d_s7_select_next = 1'b1;
                 t1_scaled_next = 1'b1;
-                t1a_s2_select_next = 1'b1;
+                t1a_s0_select_next = 1'b1;
                 t1b_c0_select_next = 1'b1;
-                t1c_s5_select_next = 1'b1;
-                t1d_s5_select_next = 1'b1;
+                t1c_s7_select_next = 1'b1;
+                t1d_s2_select_next = 1'b1;
                 t2_scaled_next = 1'b1;
-                t2a_s2_select_next = 1'b1;
+                t2a_s0_select_next = 1'b1;
                 t2b_c1_select_next = 1'b1;
-                t2c_s4_select_next = 1'b1;
-                t2d_s4_select_next = 1'b1;
+                t2c_s7_select_next = 1'b1;
+                t2d_s5_select_next = 1'b1;
+                write_s10_select_next = 1'b1;
+                write_s10_t2_select_next = 1'b1;
+                write_s8_c0_select_next = 1'b1;
+                write_s8_select_next = 1'b1;
+                write_s9_select_next = 1'b1;
+                write_s9_t1_select_next = 1'b1;
             end
             6'd32: begin
-                guard_t1_select_next = 1'b1;
+                guard_t0_select_next = 1'b1;
                 t0_scaled_next = 1'b1;
-                t0a_t1_select_next = 1'b1;
-                t0b_t0_select_next = 1'b1;
-                t0c_t2_select_next = 1'b1;
-                t0d_t2_select_next = 1'b1;
+                t0a_s0_select_next = 1'b1;
+                t0b_s8_select_next = 1'b1;
+                t0c_s1_select_next = 1'b1;
+                t0d_s4_select_next = 1'b1;
                 t1_scaled_next = 1'b1;
-                t1a_s2_select_next = 1'b1;
-                t1b_c2_select_next = 1'b1;
-                t1c_s0_select_next = 1'b1;
-                t1d_s0_select_next = 1'b1;
+                t1a_s3_select_next = 1'b1;
+                t1b_s10_select_next = 1'b1;
+                t1c_s6_select_next = 1'b1;
+                t1d_s9_select_next = 1'b1;
                 t2_scaled_next = 1'b1;
-                t2a_s2_select_next = 1'b1;
-                t2b_c1_select_next = 1'b1;
-                t2c_s3_select_next = 1'b1;
-                t2d_s4_select_next = 1'b1;
-                write_s10_c0_select_next = 1'b1;
+                t2a_t0_select_next = 1'b1;
+                t2b_t2_select_next = 1'b1;
+                t2c_t1_select_next = 1'b1;
+                t2d_t1_select_next = 1'b1;
+                write_s10_c2_select_next = 1'b1;
                 write_s10_select_next = 1'b1;
+                write_s3_select_next = 1'b1;
+                write_s3_t0_select_next = 1'b1;
+                write_s6_select_next = 1'b1;
+                write_s6_t1_select_next = 1'b1;
+                write_s8_c0_select_next = 1'b1;
                 write_s8_select_next = 1'b1;
+                write_s9_c1_select_next = 1'b1;
                 write_s9_select_next = 1'b1;
             end
             6'd33: begin
-                r0x_t2_select_next = 1'b1;
+                r0x_t0_select_next = 1'b1;
                 t0_scaled_next = 1'b1;
-                t0a_s2_select_next = 1'b1;
-                t0b_s7_select_next = 1'b1;
-                t0c_s3_select_next = 1'b1;
-                t0d_c0_select_next = 1'b1;
+                t0a_s0_select_next = 1'b1;
+                t0b_s8_select_next = 1'b1;
+                t0c_s7_select_next = 1'b1;
+                t0d_c2_select_next = 1'b1;
                 t1_scaled_next = 1'b1;
-                t1a_s2_select_next = 1'b1;
-                t1b_s6_select_next = 1'b1;
-                t1c_s5_select_next = 1'b1;
-                t1d_c0_select_next = 1'b1;
+                t1a_s0_select_next = 1'b1;
+                t1b_s9_select_next = 1'b1;
+                t1c_s1_select_next = 1'b1;
+                t1d_c2_select_next = 1'b1;
                 t2_scaled_next = 1'b1;
-                t2a_s2_select_next = 1'b1;
+                t2a_s0_select_next = 1'b1;
                 t2b_s10_select_next = 1'b1;
-                t2c_s4_select_next = 1'b1;
+                t2c_s5_select_next = 1'b1;
+                t2d_c2_select_next = 1'b1;
                 write_s10_select_next = 1'b1;
-                write_s10_t0_select_next = 1'b1;
-                write_s3_select_next = 1'b1;
-                write_s3_t1_select_next = 1'b1;
-                write_s4_c0_select_next = 1'b1;
-                write_s4_select_next = 1'b1;
-                write_s6_c1_select_next = 1'b1;
-                write_s6_select_next = 1'b1;
-                write_s7_c2_select_next = 1'b1;
+                write_s10_t2_select_next = 1'b1;
+                write_s5_c2_select_next = 1'b1;
+                write_s5_select_next = 1'b1;
                 write_s7_select_next = 1'b1;
+                write_s7_t1_select_next = 1'b1;
+                write_s8_c0_select_next = 1'b1;
+                write_s8_select_next = 1'b1;
+                write_s9_c1_select_next = 1'b1;
+                write_s9_select_next = 1'b1;
             end
             6'd34: begin
                 t0_scaled_next = 1'b1;
-                t0a_s2_select_next = 1'b1;
-                t0b_s7_select_next = 1'b1;
-                t0c_s0_select_next = 1'b1;
-                t0d_s4_select_next = 1'b1;
+                t0a_s3_select_next = 1'b1;
+                t0b_t0_select_next = 1'b1;
+                t0c_s7_select_next = 1'b1;
+                t0d_s7_select_next = 1'b1;
                 t1_scaled_next = 1'b1;
-                t1a_s8_select_next = 1'b1;
-                t1b_t0_select_next = 1'b1;
-                t1c_s3_select_next = 1'b1;
-                t1d_t2_select_next = 1'b1;
+                t1a_s0_select_next = 1'b1;
+                t1b_s9_select_next = 1'b1;
+                t1c_s2_select_next = 1'b1;
+                t1d_s5_select_next = 1'b1;
                 t2_scaled_next = 1'b1;
-                t2a_s2_select_next = 1'b1;
-                t2b_s6_select_next = 1'b1;
-                t2c_s1_select_next = 1'b1;
-                t2d_s4_select_next = 1'b1;
+                t2a_s0_select_next = 1'b1;
+                t2b_s8_select_next = 1'b1;
+                t2c_s4_select_next = 1'b1;
+                t2d_s5_select_next = 1'b1;
+                write_s4_select_next = 1'b1;
+                write_s4_t2_select_next = 1'b1;
+                write_s9_select_next = 1'b1;
+                write_s9_t1_select_next = 1'b1;
+            end
+            6'd35: begin
+                t0_floor_next = 1'b1;
+                t0_scaled_next = 1'b1;
+                t0a_s3_select_next = 1'b1;
+                t0b_s9_select_next = 1'b1;
+                t0c_t1_select_next = 1'b1;
+                t0d_t1_select_next = 1'b1;
+                t1_scaled_next = 1'b1;
+                t1a_s3_select_next = 1'b1;
+                t1b_s4_select_next = 1'b1;
+                t1c_s6_select_next = 1'b1;
+                t1d_t1_select_next = 1'b1;
+                t2_scaled_next = 1'b1;
+                t2a_s3_select_next = 1'b1;
+                t2b_s10_select_next = 1'b1;
+                t2c_s7_select_next = 1'b1;
+                t2d_t1_select_next = 1'b1;
+                write_s10_select_next = 1'b1;
+                write_s10_t0_select_next = 1'b1;
                 write_s2_select_next = 1'b1;
                 write_s2_t1_select_next = 1'b1;
                 write_s4_select_next = 1'b1;
                 write_s4_t2_select_next = 1'b1;
-            end
-            6'd35: begin
-                t0_scaled_next = 1'b1;
-                t0a_s8_select_next = 1'b1;
-                t0b_s10_select_next = 1'b1;
-                t0c_t2_select_next = 1'b1;
-                t0d_s9_select_next = 1'b1;
-                t1_scaled_next = 1'b1;
-                t1a_s8_select_next = 1'b1;
-                t1b_t1_select_next = 1'b1;
-                t1c_s9_select_next = 1'b1;
-                t1d_s4_select_next = 1'b1;
-                t2_scaled_next = 1'b1;
-                t2a_s8_select_next = 1'b1;
-                t2b_s2_select_next = 1'b1;
-                t2c_t2_select_next = 1'b1;
-                t2d_s3_select_next = 1'b1;
-                write_s0_select_next = 1'b1;
-                write_s0_t2_select_next = 1'b1;
-                write_s10_select_next = 1'b1;
-                write_s10_t0_select_next = 1'b1;
             end
             6'd36: begin
                 t0_scaled_next = 1'b1;
-                t0a_s8_select_next = 1'b1;
-                t0b_t2_select_next = 1'b1;
-                t0c_s3_select_next = 1'b1;
-                t0d_s3_select_next = 1'b1;
-                t1_floor_next = 1'b1;
+                t0a_s3_select_next = 1'b1;
+                t0b_s10_select_next = 1'b1;
+                t0c_t1_select_next = 1'b1;
+                t0d_t1_select_next = 1'b1;
                 t1_scaled_next = 1'b1;
-                t1a_s8_select_next = 1'b1;
-                t1b_t1_select_next = 1'b1;
-                t1c_s4_select_next = 1'b1;
-                t1d_s4_select_next = 1'b1;
+                t1a_s3_select_next = 1'b1;
+                t1b_t2_select_next = 1'b1;
+                t1c_t1_select_next = 1'b1;
+                t1d_s2_select_next = 1'b1;
                 t2_scaled_next = 1'b1;
-                t2a_s8_select_next = 1'b1;
+                t2a_s3_select_next = 1'b1;
                 t2b_t0_select_next = 1'b1;
-                t2c_s0_select_next = 1'b1;
-                t2d_s4_select_next = 1'b1;
+                t2c_s7_select_next = 1'b1;
+                t2d_t1_select_next = 1'b1;
+                write_s5_select_next = 1'b1;
+                write_s5_t1_select_next = 1'b1;
             end
             6'd37: begin
                 t0_scaled_next = 1'b1;
-                t0a_s8_select_next = 1'b1;
-                t0b_t2_select_next = 1'b1;
-                t0c_s9_select_next = 1'b1;
-                t0d_s3_select_next = 1'b1;
+                t0a_s3_select_next = 1'b1;
+                t0b_t0_select_next = 1'b1;
+                t0c_s6_select_next = 1'b1;
+                t0d_s7_select_next = 1'b1;
                 t1_scaled_next = 1'b1;
-                t1a_s8_select_next = 1'b1;
-                t1b_t1_select_next = 1'b1;
-                t1c_s0_select_next = 1'b1;
-                t1d_s0_select_next = 1'b1;
-                write_s7_select_next = 1'b1;
-                write_s7_t0_select_next = 1'b1;
+                t1a_s3_select_next = 1'b1;
+                t1b_s4_select_next = 1'b1;
+                t1c_s6_select_next = 1'b1;
+                t1d_s5_select_next = 1'b1;
+                write_s10_select_next = 1'b1;
+                write_s10_t2_select_next = 1'b1;
+                write_s1_select_next = 1'b1;
+                write_s1_t1_select_next = 1'b1;
             end
             6'd38: begin
-                t0a_r0_select_next = 1'b1;
-                t0b_s10_select_next = 1'b1;
-                write_s10_select_next = 1'b1;
-                write_s10_t0_select_next = 1'b1;
-                write_s2_select_next = 1'b1;
-                write_s2_t1_select_next = 1'b1;
-                write_s6_select_next = 1'b1;
-                write_s6_t2_select_next = 1'b1;
+                t1a_r0_select_next = 1'b1;
+                t1b_s1_select_next = 1'b1;
+                write_s4_select_next = 1'b1;
+                write_s4_t2_select_next = 1'b1;
+                write_s8_select_next = 1'b1;
+                write_s8_t0_select_next = 1'b1;
+                write_s9_select_next = 1'b1;
+                write_s9_t1_select_next = 1'b1;
             end
             6'd39: begin
                 t0_scaled_next = 1'b1;
-                t0a_s8_select_next = 1'b1;
-                t0b_s10_select_next = 1'b1;
-                t0c_s9_select_next = 1'b1;
-                t0d_t2_select_next = 1'b1;
+                t0a_s3_select_next = 1'b1;
+                t0b_s9_select_next = 1'b1;
+                t0c_s6_select_next = 1'b1;
+                t0d_t1_select_next = 1'b1;
                 t1_scaled_next = 1'b1;
-                t1a_s8_select_next = 1'b1;
-                t1b_s6_select_next = 1'b1;
-                t1c_s3_select_next = 1'b1;
-                t1d_t2_select_next = 1'b1;
+                t1a_s3_select_next = 1'b1;
+                t1b_s8_select_next = 1'b1;
+                t1c_s5_select_next = 1'b1;
+                t1d_t1_select_next = 1'b1;
                 t2_scaled_next = 1'b1;
-                t2a_s8_select_next = 1'b1;
-                t2b_s2_select_next = 1'b1;
-                t2c_s4_select_next = 1'b1;
-                t2d_t2_select_next = 1'b1;
-                write_s10_select_next = 1'b1;
-                write_s10_t0_select_next = 1'b1;
-                write_s3_select_next = 1'b1;
-                write_s3_t1_select_next = 1'b1;
-                write_s4_select_next = 1'b1;
-                write_s4_t2_select_next = 1'b1;
+                t2a_s3_select_next = 1'b1;
+                t2b_t2_select_next = 1'b1;
+                t2c_s7_select_next = 1'b1;
+                t2d_t1_select_next = 1'b1;
+                write_s8_select_next = 1'b1;
+                write_s8_t0_select_next = 1'b1;
+                write_s9_select_next = 1'b1;
+                write_s9_t1_select_next = 1'b1;
             end
             6'd40: begin
+                guard_t0_select_next = 1'b1;
+                t0_scaled_next = 1'b1;
+                t0a_t0_select_next = 1'b1;
+                t0b_s10_select_next = 1'b1;
+                t0c_t1_select_next = 1'b1;
+                t0d_t1_select_next = 1'b1;
+                t1_scaled_next = 1'b1;
+                t1a_s3_select_next = 1'b1;
+                t1b_s4_select_next = 1'b1;
+                t1c_s2_select_next = 1'b1;
+                t1d_s9_select_next = 1'b1;
                 t2_scaled_next = 1'b1;
-                t2a_s8_select_next = 1'b1;
-                t2b_s10_select_next = 1'b1;
-                t2c_s0_select_next = 1'b1;
-                t2d_s4_select_next = 1'b1;
-                write_s10_select_next = 1'b1;
-                write_s10_t0_select_next = 1'b1;
+                t2a_t0_select_next = 1'b1;
+                t2b_s8_select_next = 1'b1;
+                t2c_t2_select_next = 1'b1;
                 write_s4_select_next = 1'b1;
-                write_s4_t1_select_next = 1'b1;
+                write_s4_t2_select_next = 1'b1;
+                write_s5_select_next = 1'b1;
+                write_s5_t1_select_next = 1'b1;
                 write_s6_select_next = 1'b1;
-                write_s6_t2_select_next = 1'b1;
+                write_s6_t0_select_next = 1'b1;
             end
             6'd41: begin
-                guard_t1_select_next = 1'b1;
+                t0_floor_next = 1'b1;
                 t0_scaled_next = 1'b1;
-                t0a_t1_select_next = 1'b1;
-                t0b_s7_select_next = 1'b1;
-                t0c_s4_select_next = 1'b1;
-                t0d_s4_select_next = 1'b1;
-                t1_floor_next = 1'b1;
+                t0a_s6_select_next = 1'b1;
+                t0b_t0_select_next = 1'b1;
+                t0c_t1_select_next = 1'b1;
+                t0d_t1_select_next = 1'b1;
                 t1_scaled_next = 1'b1;
-                t1a_t1_select_next = 1'b1;
-                t1b_t0_select_next = 1'b1;
-                t1c_s3_select_next = 1'b1;
-                t1d_s3_select_next = 1'b1;
-                t2_scaled_next = 1'b1;
-                t2a_t1_select_next = 1'b1;
-                t2b_s6_select_next = 1'b1;
-                t2c_t2_select_next = 1'b1;
-                t2d_s3_select_next = 1'b1;
-                write_s0_select_next = 1'b1;
-                write_s0_t2_select_next = 1'b1;
-                write_s8_select_next = 1'b1;
+                t1a_s6_select_next = 1'b1;
+                t1b_t2_select_next = 1'b1;
+                t1c_s4_select_next = 1'b1;
+                t1d_t1_select_next = 1'b1;
+                write_s2_select_next = 1'b1;
+                write_s2_t1_select_next = 1'b1;
             end
             6'd42: begin
-                t0_scaled_next = 1'b1;
-                t0a_s8_select_next = 1'b1;
-                t0b_s10_select_next = 1'b1;
-                t0c_s0_select_next = 1'b1;
-                t0d_s4_select_next = 1'b1;
                 t1_scaled_next = 1'b1;
-                t1a_s8_select_next = 1'b1;
+                t1a_s6_select_next = 1'b1;
                 t1b_t1_select_next = 1'b1;
-                t1c_s0_select_next = 1'b1;
-                t1d_s0_select_next = 1'b1;
+                t1c_s5_select_next = 1'b1;
+                t1d_s2_select_next = 1'b1;
                 t2_scaled_next = 1'b1;
-                t2a_s8_select_next = 1'b1;
+                t2a_s6_select_next = 1'b1;
                 t2b_t0_select_next = 1'b1;
-                t2c_s4_select_next = 1'b1;
-                t2d_s3_select_next = 1'b1;
+                t2c_s5_select_next = 1'b1;
+                t2d_s4_select_next = 1'b1;
             end
             6'd43: begin
                 beta0_select_next = 1'b1;
             end
             6'd44: begin
-                t0_scaled_next = 1'b1;
-                t0a_s8_select_next = 1'b1;
-                t0b_t0_select_next = 1'b1;
-                t0c_s4_select_next = 1'b1;
-                t0d_t2_select_next = 1'b1;
-                t2_scaled_next = 1'b1;
-                t2a_s8_select_next = 1'b1;
-                t2b_t1_select_next = 1'b1;
-                t2c_s3_select_next = 1'b1;
-                t2d_t2_select_next = 1'b1;
+                write_s10_select_next = 1'b1;
+                write_s10_t2_select_next = 1'b1;
+                write_s8_select_next = 1'b1;
+                write_s8_t0_select_next = 1'b1;
                 write_s9_select_next = 1'b1;
+                write_s9_t1_select_next = 1'b1;
             end
             6'd45: begin
                 t0_scaled_next = 1'b1;
-                t0a_s8_select_next = 1'b1;
-                t0b_t2_select_next = 1'b1;
-                t0c_s0_select_next = 1'b1;
-                t0d_s9_select_next = 1'b1;
+                t0a_s6_select_next = 1'b1;
+                t0b_s10_select_next = 1'b1;
+                t0c_s4_select_next = 1'b1;
+                t0d_t1_select_next = 1'b1;
+                t1_scaled_next = 1'b1;
+                t1a_s6_select_next = 1'b1;
+                t1b_s9_select_next = 1'b1;
+                t1c_s2_select_next = 1'b1;
+                t1d_t1_select_next = 1'b1;
+                t2_scaled_next = 1'b1;
+                t2a_s6_select_next = 1'b1;
+                t2b_s8_select_next = 1'b1;
+                t2c_s5_select_next = 1'b1;
+                t2d_t1_select_next = 1'b1;
+                write_s10_select_next = 1'b1;
+                write_s10_t2_select_next = 1'b1;
+                write_s8_select_next = 1'b1;
+                write_s8_t0_select_next = 1'b1;
             end
             6'd46: begin
-                guard_t1_select_next = 1'b1;
-                write_s10_select_next = 1'b1;
-                write_s10_t0_select_next = 1'b1;
-                write_s1_select_next = 1'b1;
-                write_s1_t2_select_next = 1'b1;
-                write_s2_select_next = 1'b1;
-                write_s2_t1_select_next = 1'b1;
-            end
-            6'd47: begin
+                guard_t0_select_next = 1'b1;
                 t0_floor_next = 1'b1;
                 t0_scaled_next = 1'b1;
-                t0a_s2_select_next = 1'b1;
+                t0a_t0_select_next = 1'b1;
                 t0b_s10_select_next = 1'b1;
-                t0c_t2_select_next = 1'b1;
-                t0d_t2_select_next = 1'b1;
-                t1_scaled_next = 1'b1;
-                t1a_s2_select_next = 1'b1;
-                t1b_t1_select_next = 1'b1;
-                t1c_s1_select_next = 1'b1;
-                t1d_s1_select_next = 1'b1;
-                t2_scaled_next = 1'b1;
-                t2a_s2_select_next = 1'b1;
-                t2b_t0_select_next = 1'b1;
-                t2c_s1_select_next = 1'b1;
-                t2d_t2_select_next = 1'b1;
-                write_s0_select_next = 1'b1;
-                write_s0_t2_select_next = 1'b1;
+                t0c_t1_select_next = 1'b1;
+                t0d_t1_select_next = 1'b1;
+                write_s3_select_next = 1'b1;
+                write_s3_t0_select_next = 1'b1;
+                write_s5_select_next = 1'b1;
+                write_s5_t1_select_next = 1'b1;
             end
-            6'd49: begin
-                t2_scaled_next = 1'b1;
-                t2a_s2_select_next = 1'b1;
-                t2b_t0_select_next = 1'b1;
-                t2c_s0_select_next = 1'b1;
-                t2d_t2_select_next = 1'b1;
-                write_s4_select_next = 1'b1;
-                write_s4_t2_select_next = 1'b1;
+            6'd47: begin
+                t0_scaled_next = 1'b1;
+                t0a_s3_select_next = 1'b1;
+                t0b_s8_select_next = 1'b1;
+                t0c_t1_select_next = 1'b1;
+                t0d_t1_select_next = 1'b1;
+                t1_scaled_next = 1'b1;
+                t1a_s3_select_next = 1'b1;
+                t1b_t2_select_next = 1'b1;
+                t1c_t1_select_next = 1'b1;
+                t1d_s5_select_next = 1'b1;
+                write_s7_select_next = 1'b1;
+                write_s7_t1_select_next = 1'b1;
             end
             6'd50: begin
-                t2_scaled_next = 1'b1;
-                t2a_s2_select_next = 1'b1;
-                t2b_t0_select_next = 1'b1;
-                t2c_s1_select_next = 1'b1;
-                t2d_s4_select_next = 1'b1;
+                t0_scaled_next = 1'b1;
+                t0a_s3_select_next = 1'b1;
+                t0b_t0_select_next = 1'b1;
+                t0c_s5_select_next = 1'b1;
+                t0d_t1_select_next = 1'b1;
+                t1_scaled_next = 1'b1;
+                t1a_s3_select_next = 1'b1;
+                t1b_t2_select_next = 1'b1;
+                t1c_s7_select_next = 1'b1;
+                t1d_t1_select_next = 1'b1;
+            end
+            6'd51: begin
+                guard_t0_select_next = 1'b1;
+                write_s6_select_next = 1'b1;
+                write_s6_t0_select_next = 1'b1;
             end
             6'd52: begin
-                guard_t0_select_next = 1'b1;
-                t2a_t1_select_next = 1'b1;
-                t2b_t0_select_next = 1'b1;
-                t2c_t2_select_next = 1'b1;
-                t2d_t2_select_next = 1'b1;
-                write_s2_select_next = 1'b1;
-                write_s2_t1_select_next = 1'b1;
-                write_s4_select_next = 1'b1;
-                write_s4_t2_select_next = 1'b1;
-                write_s7_select_next = 1'b1;
-                write_s7_t0_select_next = 1'b1;
-            end
-            6'd54: begin
-                write_s0_select_next = 1'b1;
-                write_s0_t2_select_next = 1'b1;
+                t0a_s6_select_next = 1'b1;
+                t0b_t0_select_next = 1'b1;
+                t0c_t1_select_next = 1'b1;
+                t0d_t1_select_next = 1'b1;
+                write_s3_select_next = 1'b1;
+                write_s3_t0_select_next = 1'b1;
+                write_s5_select_next = 1'b1;
+                write_s5_t1_select_next = 1'b1;
             end
             6'd55: begin
-                t0a_t2_select_next = 1'b1;
-                t0b_s7_select_next = 1'b1;
-                t0c_s0_select_next = 1'b1;
-                t0d_s4_select_next = 1'b1;
-                t2a_s2_select_next = 1'b1;
-                t2b_s0_select_next = 1'b1;
-                t2c_t2_select_next = 1'b1;
-                t2d_s4_select_next = 1'b1;
+                t1a_s6_select_next = 1'b1;
+                t1b_t1_select_next = 1'b1;
+                t1c_t0_select_next = 1'b1;
+                t1d_s5_select_next = 1'b1;
+                t2a_s3_select_next = 1'b1;
+                t2b_t0_select_next = 1'b1;
+                t2c_t1_select_next = 1'b1;
+                t2d_s5_select_next = 1'b1;
             end
             6'd57: begin
                 r0_det_next = 1'b1;
-                r0x_t2_select_next = 1'b1;
+                r0x_t0_select_next = 1'b1;
             end
             6'd60: begin
-                write_s6_select_next = 1'b1;
-                write_s6_t2_select_next = 1'b1;
-                write_s7_select_next = 1'b1;
-                write_s7_t0_select_next = 1'b1;
+                write_s4_select_next = 1'b1;
+                write_s4_t2_select_next = 1'b1;
+                write_s9_select_next = 1'b1;
+                write_s9_t1_select_next = 1'b1;
             end
             6'd62: begin
                 guard_r0_select_next = 1'b1;
-                t0a_r0_select_next = 1'b1;
-                t0b_s7_select_next = 1'b1;
-                t1b_s6_select_next = 1'b1;
+                t0b_s9_select_next = 1'b1;
+                t1a_r0_select_next = 1'b1;
+                t1b_s4_select_next = 1'b1;
             end
             default: begin
             end
@@ -1203,113 +1278,121 @@ module skr_solver_schedule (
     always_ff @(posedge clk) begin
         beta0_select <= beta0_select_next;
         beta_x_select <= beta_x_select_next;
-        guard_c2_select <= guard_c2_select_next;
+        guard_c1_select <= guard_c1_select_next;
         guard_clear_select <= guard_clear_select_next;
         guard_r0_select <= guard_r0_select_next;
         guard_t0_select <= guard_t0_select_next;
-        guard_t1_select <= guard_t1_select_next;
         r0_det <= r0_det_next;
-        r0x_t2_select <= r0x_t2_select_next;
+        r0x_t0_select <= r0x_t0_select_next;
         t0_floor <= t0_floor_next;
         t0_scaled <= t0_scaled_next;
-        t0a_c2_select <= t0a_c2_select_next;
-        t0a_r0_select <= t0a_r0_select_next;
-        t0a_s2_select <= t0a_s2_select_next;
-        t0a_s8_select <= t0a_s8_select_next;
-        t0a_t1_select <= t0a_t1_select_next;
-        t0a_t2_select <= t0a_t2_select_next;
+        t0a_s0_select <= t0a_s0_select_next;
+        t0a_s3_select <= t0a_s3_select_next;
+        t0a_s6_select <= t0a_s6_select_next;
+        t0a_t0_select <= t0a_t0_select_next;
+        t0b_c0_select <= t0b_c0_select_next;
         t0b_c2_select <= t0b_c2_select_next;
         t0b_s10_select <= t0b_s10_select_next;
-        t0b_s7_select <= t0b_s7_select_next;
+        t0b_s3_select <= t0b_s3_select_next;
+        t0b_s8_select <= t0b_s8_select_next;
+        t0b_s9_select <= t0b_s9_select_next;
         t0b_t0_select <= t0b_t0_select_next;
-        t0b_t1_select <= t0b_t1_select_next;
-        t0b_t2_select <= t0b_t2_select_next;
-        t0c_s0_select <= t0c_s0_select_next;
-        t0c_s3_select <= t0c_s3_select_next;
+        t0c_c2_select <= t0c_c2_select_next;
+        t0c_s1_select <= t0c_s1_select_next;
         t0c_s4_select <= t0c_s4_select_next;
-        t0c_s9_select <= t0c_s9_select_next;
-        t0c_t2_select <= t0c_t2_select_next;
-        t0d_c0_select <= t0d_c0_select_next;
-        t0d_s1_select <= t0d_s1_select_next;
-        t0d_s3_select <= t0d_s3_select_next;
+        t0c_s5_select <= t0c_s5_select_next;
+        t0c_s6_select <= t0c_s6_select_next;
+        t0c_s7_select <= t0c_s7_select_next;
+        t0c_t1_select <= t0c_t1_select_next;
+        t0d_c2_select <= t0d_c2_select_next;
+        t0d_s10_select <= t0d_s10_select_next;
         t0d_s4_select <= t0d_s4_select_next;
-        t0d_s5_select <= t0d_s5_select_next;
-        t0d_s9_select <= t0d_s9_select_next;
-        t0d_t2_select <= t0d_t2_select_next;
-        t1_floor <= t1_floor_next;
+        t0d_s7_select <= t0d_s7_select_next;
+        t0d_t1_select <= t0d_t1_select_next;
         t1_scaled <= t1_scaled_next;
-        t1a_s2_select <= t1a_s2_select_next;
-        t1a_s8_select <= t1a_s8_select_next;
-        t1a_t1_select <= t1a_t1_select_next;
+        t1a_r0_select <= t1a_r0_select_next;
+        t1a_s0_select <= t1a_s0_select_next;
+        t1a_s3_select <= t1a_s3_select_next;
+        t1a_s6_select <= t1a_s6_select_next;
         t1b_c0_select <= t1b_c0_select_next;
-        t1b_c2_select <= t1b_c2_select_next;
-        t1b_s6_select <= t1b_s6_select_next;
-        t1b_s7_select <= t1b_s7_select_next;
-        t1b_t0_select <= t1b_t0_select_next;
+        t1b_s10_select <= t1b_s10_select_next;
+        t1b_s1_select <= t1b_s1_select_next;
+        t1b_s4_select <= t1b_s4_select_next;
+        t1b_s8_select <= t1b_s8_select_next;
+        t1b_s9_select <= t1b_s9_select_next;
         t1b_t1_select <= t1b_t1_select_next;
-        t1c_c0_select <= t1c_c0_select_next;
-        t1c_s0_select <= t1c_s0_select_next;
+        t1b_t2_select <= t1b_t2_select_next;
+        t1c_c1_select <= t1c_c1_select_next;
         t1c_s1_select <= t1c_s1_select_next;
+        t1c_s2_select <= t1c_s2_select_next;
         t1c_s3_select <= t1c_s3_select_next;
         t1c_s4_select <= t1c_s4_select_next;
         t1c_s5_select <= t1c_s5_select_next;
-        t1c_s9_select <= t1c_s9_select_next;
-        t1d_c0_select <= t1d_c0_select_next;
-        t1d_s0_select <= t1d_s0_select_next;
-        t1d_s1_select <= t1d_s1_select_next;
-        t1d_s3_select <= t1d_s3_select_next;
-        t1d_s4_select <= t1d_s4_select_next;
+        t1c_s6_select <= t1c_s6_select_next;
+        t1c_s7_select <= t1c_s7_select_next;
+        t1c_t0_select <= t1c_t0_select_next;
+        t1c_t1_select <= t1c_t1_select_next;
+        t1d_c2_select <= t1d_c2_select_next;
+        t1d_s2_select <= t1d_s2_select_next;
         t1d_s5_select <= t1d_s5_select_next;
-        t1d_t2_select <= t1d_t2_select_next;
+        t1d_s9_select <= t1d_s9_select_next;
+        t1d_t1_select <= t1d_t1_select_next;
         t2_scaled <= t2_scaled_next;
-        t2a_s2_select <= t2a_s2_select_next;
-        t2a_s8_select <= t2a_s8_select_next;
-        t2a_t1_select <= t2a_t1_select_next;
-        t2b_c0_select <= t2b_c0_select_next;
+        t2a_s0_select <= t2a_s0_select_next;
+        t2a_s3_select <= t2a_s3_select_next;
+        t2a_s6_select <= t2a_s6_select_next;
+        t2a_t0_select <= t2a_t0_select_next;
         t2b_c1_select <= t2b_c1_select_next;
-        t2b_s0_select <= t2b_s0_select_next;
         t2b_s10_select <= t2b_s10_select_next;
-        t2b_s2_select <= t2b_s2_select_next;
-        t2b_s6_select <= t2b_s6_select_next;
+        t2b_s8_select <= t2b_s8_select_next;
+        t2b_s9_select <= t2b_s9_select_next;
         t2b_t0_select <= t2b_t0_select_next;
-        t2b_t1_select <= t2b_t1_select_next;
-        t2c_s0_select <= t2c_s0_select_next;
+        t2b_t2_select <= t2b_t2_select_next;
+        t2c_c2_select <= t2c_c2_select_next;
         t2c_s1_select <= t2c_s1_select_next;
-        t2c_s3_select <= t2c_s3_select_next;
+        t2c_s2_select <= t2c_s2_select_next;
         t2c_s4_select <= t2c_s4_select_next;
         t2c_s5_select <= t2c_s5_select_next;
+        t2c_s7_select <= t2c_s7_select_next;
+        t2c_t1_select <= t2c_t1_select_next;
         t2c_t2_select <= t2c_t2_select_next;
+        t2d_c2_select <= t2d_c2_select_next;
         t2d_s1_select <= t2d_s1_select_next;
         t2d_s3_select <= t2d_s3_select_next;
         t2d_s4_select <= t2d_s4_select_next;
-        t2d_t2_select <= t2d_t2_select_next;
-        write_s0_c0_select <= write_s0_c0_select_next;
+        t2d_s5_select <= t2d_s5_select_next;
+        t2d_t1_select <= t2d_t1_select_next;
         write_s0_select <= write_s0_select_next;
-        write_s0_t2_select <= write_s0_t2_select_next;
-        write_s10_c0_select <= write_s10_c0_select_next;
+        write_s10_c2_select <= write_s10_c2_select_next;
         write_s10_select <= write_s10_select_next;
         write_s10_t0_select <= write_s10_t0_select_next;
+        write_s10_t2_select <= write_s10_t2_select_next;
         write_s1_select <= write_s1_select_next;
-        write_s1_t2_select <= write_s1_t2_select_next;
+        write_s1_t1_select <= write_s1_t1_select_next;
+        write_s2_c2_select <= write_s2_c2_select_next;
         write_s2_select <= write_s2_select_next;
         write_s2_t1_select <= write_s2_t1_select_next;
-        write_s3_c0_select <= write_s3_c0_select_next;
+        write_s3_c2_select <= write_s3_c2_select_next;
         write_s3_select <= write_s3_select_next;
-        write_s3_t1_select <= write_s3_t1_select_next;
-        write_s4_c0_select <= write_s4_c0_select_next;
+        write_s3_t0_select <= write_s3_t0_select_next;
         write_s4_select <= write_s4_select_next;
-        write_s4_t1_select <= write_s4_t1_select_next;
         write_s4_t2_select <= write_s4_t2_select_next;
+        write_s5_c2_select <= write_s5_c2_select_next;
         write_s5_select <= write_s5_select_next;
-        write_s6_c1_select <= write_s6_c1_select_next;
-        write_s6_c2_select <= write_s6_c2_select_next;
+        write_s5_t1_select <= write_s5_t1_select_next;
         write_s6_select <= write_s6_select_next;
-        write_s6_t2_select <= write_s6_t2_select_next;
+        write_s6_t0_select <= write_s6_t0_select_next;
+        write_s6_t1_select <= write_s6_t1_select_next;
         write_s7_c2_select <= write_s7_c2_select_next;
         write_s7_select <= write_s7_select_next;
-        write_s7_t0_select <= write_s7_t0_select_next;
+        write_s7_t1_select <= write_s7_t1_select_next;
+        write_s8_c0_select <= write_s8_c0_select_next;
         write_s8_select <= write_s8_select_next;
+        write_s8_t0_select <= write_s8_t0_select_next;
+        write_s8_t2_select <= write_s8_t2_select_next;
+        write_s9_c1_select <= write_s9_c1_select_next;
         write_s9_select <= write_s9_select_next;
+        write_s9_t1_select <= write_s9_t1_select_next;
     end
 
     // STORE
@@ -1317,120 +1400,123 @@ module skr_solver_schedule (
 
     always_ff @(posedge clk) begin
         if (write_s0_select) begin
-            store[0] <= (result[2] & {26{write_s0_t2_select}}) | (result[4] & {26{write_s0_c0_select}});
+            store[0] <= result[5];
         end
         if (write_s1_select) begin
-            store[1] <= (result[2] & {26{write_s1_t2_select}}) | (result[4] & {26{guard_c2_select}}) | (result[5] & {26{beta_x_select}});
+            store[1] <= (result[1] & {26{write_s1_t1_select}}) | (result[4] & {26{write_s0_select}});
         end
         if (write_s2_select) begin
-            store[2] <= (result[1] & {26{write_s2_t1_select}}) | (result[6] & {26{t0a_c2_select}});
+            store[2] <= (result[1] & {26{write_s2_t1_select}}) | (result[6] & {26{write_s2_c2_select}});
         end
         if (write_s3_select) begin
-            store[3] <= (result[1] & {26{write_s3_t1_select}}) | (result[4] & {26{write_s3_c0_select}}) | (result[5] & {26{guard_c2_select}});
+            store[3] <= (result[0] & {26{write_s3_t0_select}}) | (result[6] & {26{write_s3_c2_select}});
         end
         if (write_s4_select) begin
-            store[4] <= (result[1] & {26{write_s4_t1_select}}) | (result[2] & {26{write_s4_t2_select}}) | (result[4] & {26{write_s4_c0_select}});
+            store[4] <= (result[2] & {26{write_s4_t2_select}}) | (result[5] & {26{t1c_c1_select}});
         end
         if (write_s5_select) begin
-            store[5] <= result[5];
+            store[5] <= (result[1] & {26{write_s5_t1_select}}) | (result[6] & {26{write_s5_c2_select}});
         end
         if (write_s6_select) begin
-            store[6] <= (result[2] & {26{write_s6_t2_select}}) | (result[5] & {26{write_s6_c1_select}}) | (result[6] & {26{write_s6_c2_select}});
+            store[6] <= (result[0] & {26{write_s6_t0_select}}) | (result[1] & {26{write_s6_t1_select}});
         end
         if (write_s7_select) begin
-            store[7] <= (result[0] & {26{write_s7_t0_select}}) | (result[5] & {26{write_s6_c2_select}}) | (result[6] & {26{write_s7_c2_select}});
+            store[7] <= (result[1] & {26{write_s7_t1_select}}) | (result[6] & {26{write_s7_c2_select}});
         end
         if (write_s8_select) begin
-            store[8] <= result[1];
+            store[8] <= (result[0] & {26{write_s8_t0_select}}) | (result[2] & {26{write_s8_t2_select}}) | (result[4] & {26{write_s8_c0_select}});
         end
         if (write_s9_select) begin
-            store[9] <= result[2];
+            store[9] <= (result[1] & {26{write_s9_t1_select}}) | (result[5] & {26{write_s9_c1_select}});
         end
         if (write_s10_select) begin
-            store[10] <= (result[0] & {26{write_s10_t0_select}}) | (result[4] & {26{write_s10_c0_select}});
+            store[10] <= (result[0] & {26{write_s10_t0_select}}) | (result[2] & {26{write_s10_t2_select}}) | (result[6] & {26{write_s10_c2_select}});
         end
     end
 
     // OPERAND FETCH
     // One-hot selects over the legs each port reads, into the operand registers.
     always_ff @(posedge clk) begin
-        product_operand[0][0] <= (result[6] & {26{t0a_c2_select}})
-            | (result[3] & {26{t0a_r0_select}})
-            | (result[1] & {26{t0a_t1_select}})
-            | (result[2] & {26{t0a_t2_select}})
-            | (store[2] & {26{t0a_s2_select}})
-            | (store[8] & {26{t0a_s8_select}});
-        product_operand[0][1] <= (result[6] & {26{t0b_c2_select}})
+        product_operand[0][0] <= (result[3] & {26{guard_r0_select}})
+            | (result[0] & {26{t0a_t0_select}})
+            | (store[0] & {26{t0a_s0_select}})
+            | (store[3] & {26{t0a_s3_select}})
+            | (store[6] & {26{t0a_s6_select}});
+        product_operand[0][1] <= (result[4] & {26{t0b_c0_select}})
+            | (result[6] & {26{t0b_c2_select}})
             | (result[0] & {26{t0b_t0_select}})
-            | (result[1] & {26{t0b_t1_select}})
-            | (result[2] & {26{t0b_t2_select}})
             | (store[10] & {26{t0b_s10_select}})
-            | (store[7] & {26{t0b_s7_select}});
-        product_operand[0][2] <= (result[5] & {26{t0a_c2_select}})
-            | (result[2] & {26{t0c_t2_select}})
-            | (store[0] & {26{t0c_s0_select}})
-            | (store[3] & {26{t0c_s3_select}})
+            | (store[3] & {26{t0b_s3_select}})
+            | (store[8] & {26{t0b_s8_select}})
+            | (store[9] & {26{t0b_s9_select}});
+        product_operand[0][2] <= (result[6] & {26{t0c_c2_select}})
+            | (result[1] & {26{t0c_t1_select}})
+            | (store[1] & {26{t0c_s1_select}})
             | (store[4] & {26{t0c_s4_select}})
-            | (store[9] & {26{t0c_s9_select}});
-        product_operand[0][3] <= (result[4] & {26{t0d_c0_select}})
-            | (result[5] & {26{t0a_c2_select}})
-            | (result[2] & {26{t0d_t2_select}})
-            | (store[1] & {26{t0d_s1_select}})
-            | (store[3] & {26{t0d_s3_select}})
+            | (store[5] & {26{t0c_s5_select}})
+            | (store[6] & {26{t0c_s6_select}})
+            | (store[7] & {26{t0c_s7_select}});
+        product_operand[0][3] <= (result[6] & {26{t0d_c2_select}})
+            | (result[1] & {26{t0d_t1_select}})
+            | (store[10] & {26{t0d_s10_select}})
             | (store[4] & {26{t0d_s4_select}})
-            | (store[5] & {26{t0d_s5_select}})
-            | (store[9] & {26{t0d_s9_select}});
-        product_operand[1][0] <= (result[6] & {26{t0a_c2_select}})
-            | (result[3] & {26{guard_r0_select}})
-            | (result[1] & {26{t1a_t1_select}})
-            | (store[2] & {26{t1a_s2_select}})
-            | (store[8] & {26{t1a_s8_select}});
+            | (store[7] & {26{t0d_s7_select}});
+        product_operand[1][0] <= (result[3] & {26{t1a_r0_select}})
+            | (store[0] & {26{t1a_s0_select}})
+            | (store[3] & {26{t1a_s3_select}})
+            | (store[6] & {26{t1a_s6_select}});
         product_operand[1][1] <= (result[4] & {26{t1b_c0_select}})
-            | (result[6] & {26{t1b_c2_select}})
-            | (result[0] & {26{t1b_t0_select}})
             | (result[1] & {26{t1b_t1_select}})
-            | (store[6] & {26{t1b_s6_select}})
-            | (store[7] & {26{t1b_s7_select}});
-        product_operand[1][2] <= (result[4] & {26{t1c_c0_select}})
-            | (store[0] & {26{t1c_s0_select}})
+            | (result[2] & {26{t1b_t2_select}})
+            | (store[1] & {26{t1b_s1_select}})
+            | (store[10] & {26{t1b_s10_select}})
+            | (store[4] & {26{t1b_s4_select}})
+            | (store[8] & {26{t1b_s8_select}})
+            | (store[9] & {26{t1b_s9_select}});
+        product_operand[1][2] <= (result[5] & {26{t1c_c1_select}})
+            | (result[0] & {26{t1c_t0_select}})
+            | (result[1] & {26{t1c_t1_select}})
             | (store[1] & {26{t1c_s1_select}})
+            | (store[2] & {26{t1c_s2_select}})
             | (store[3] & {26{t1c_s3_select}})
             | (store[4] & {26{t1c_s4_select}})
             | (store[5] & {26{t1c_s5_select}})
-            | (store[9] & {26{t1c_s9_select}});
-        product_operand[1][3] <= (result[4] & {26{t1d_c0_select}})
-            | (result[2] & {26{t1d_t2_select}})
-            | (store[0] & {26{t1d_s0_select}})
-            | (store[1] & {26{t1d_s1_select}})
-            | (store[3] & {26{t1d_s3_select}})
-            | (store[4] & {26{t1d_s4_select}})
-            | (store[5] & {26{t1d_s5_select}});
-        product_operand[2][0] <= (result[6] & {26{t0a_c2_select}})
-            | (result[1] & {26{t2a_t1_select}})
-            | (store[2] & {26{t2a_s2_select}})
-            | (store[8] & {26{t2a_s8_select}});
-        product_operand[2][1] <= (result[4] & {26{t2b_c0_select}})
-            | (result[5] & {26{t2b_c1_select}})
+            | (store[6] & {26{t1c_s6_select}})
+            | (store[7] & {26{t1c_s7_select}});
+        product_operand[1][3] <= (result[6] & {26{t1d_c2_select}})
+            | (result[1] & {26{t1d_t1_select}})
+            | (store[10] & {26{t0d_s10_select}})
+            | (store[2] & {26{t1d_s2_select}})
+            | (store[5] & {26{t1d_s5_select}})
+            | (store[9] & {26{t1d_s9_select}});
+        product_operand[2][0] <= (result[0] & {26{t2a_t0_select}})
+            | (store[0] & {26{t2a_s0_select}})
+            | (store[3] & {26{t2a_s3_select}})
+            | (store[6] & {26{t2a_s6_select}});
+        product_operand[2][1] <= (result[5] & {26{t2b_c1_select}})
             | (result[0] & {26{t2b_t0_select}})
-            | (result[1] & {26{t2b_t1_select}})
-            | (store[0] & {26{t2b_s0_select}})
+            | (result[2] & {26{t2b_t2_select}})
             | (store[10] & {26{t2b_s10_select}})
-            | (store[2] & {26{t2b_s2_select}})
-            | (store[6] & {26{t2b_s6_select}});
-        product_operand[2][2] <= (result[5] & {26{t0a_c2_select}})
+            | (store[8] & {26{t2b_s8_select}})
+            | (store[9] & {26{t2b_s9_select}});
+        product_operand[2][2] <= (result[5] & {26{t1c_c1_select}})
+            | (result[6] & {26{t2c_c2_select}})
+            | (result[1] & {26{t2c_t1_select}})
             | (result[2] & {26{t2c_t2_select}})
-            | (store[0] & {26{t2c_s0_select}})
             | (store[1] & {26{t2c_s1_select}})
-            | (store[3] & {26{t2c_s3_select}})
+            | (store[2] & {26{t2c_s2_select}})
             | (store[4] & {26{t2c_s4_select}})
-            | (store[5] & {26{t2c_s5_select}});
-        product_operand[2][3] <= (result[4] & {26{t1d_c0_select}})
-            | (result[2] & {26{t2d_t2_select}})
+            | (store[5] & {26{t2c_s5_select}})
+            | (store[7] & {26{t2c_s7_select}});
+        product_operand[2][3] <= (result[6] & {26{t2d_c2_select}})
+            | (result[1] & {26{t2d_t1_select}})
+            | (result[2] & {26{t2c_t2_select}})
             | (store[1] & {26{t2d_s1_select}})
             | (store[3] & {26{t2d_s3_select}})
-            | (store[4] & {26{t2d_s4_select}});
-        recip_operand <= (result[2] & {26{r0x_t2_select}});
-        recip_limit <= (store[7] & {26{r0_det}});
+            | (store[4] & {26{t2d_s4_select}})
+            | (store[5] & {26{t2d_s5_select}});
+        recip_operand <= (result[0] & {26{r0x_t0_select}});
+        recip_limit <= (store[6] & {26{r0_det}});
     end
 
     // UNIT CONTROLS
@@ -1439,7 +1525,6 @@ module skr_solver_schedule (
     logic t1_scaled_operand;
     logic t2_scaled_operand;
     logic t0_floor_operand;
-    logic t1_floor_operand;
     logic r0_det_operand;
 
     always_ff @(posedge clk) begin
@@ -1447,7 +1532,6 @@ module skr_solver_schedule (
         t1_scaled_operand <= t1_scaled;
         t2_scaled_operand <= t2_scaled;
         t0_floor_operand <= t0_floor;
-        t1_floor_operand <= t1_floor;
         r0_det_operand <= r0_det;
     end
 
@@ -1455,7 +1539,7 @@ module skr_solver_schedule (
     assign product_scaled[1] = t1_scaled_operand;
     assign product_scaled[2] = t2_scaled_operand;
     assign product_floor[0] = t0_floor_operand;
-    assign product_floor[1] = t1_floor_operand;
+    assign product_floor[1] = 1'b0;
     assign product_floor[2] = 1'b0;
     assign recip_det = r0_det_operand;
 
@@ -1465,7 +1549,7 @@ module skr_solver_schedule (
     logic slope_floored;
     logic slope_floor_seen;
 
-    assign slope_floor_seen = slope_floored | (guard_t0_select && floored[0]) | (guard_t1_select && floored[1]) | (guard_r0_select && floored[3]) | (guard_c2_select && floored[6]);
+    assign slope_floor_seen = slope_floored | (guard_t0_select && floored[0]) | (guard_r0_select && floored[3]) | (guard_c1_select && floored[5]);
 
     always_ff @(posedge clk) begin
         slope_floored <= guard_clear_select ? 1'b0 : slope_floor_seen;
@@ -1475,7 +1559,7 @@ module skr_solver_schedule (
     // Results leave with the top 16 of their 17 mantissa bits.
     always_ff @(posedge clk) begin
         if (beta0_select) begin
-            beta0 <= {result[0][25:17], result[0][16:1]};
+            beta0 <= {result[1][25:17], result[1][16:1]};
         end
         if (beta_x_select) begin
             beta_x <= slope_floored ? 25'd0 : {result[1][25:17], result[1][16:1]};

@@ -72,7 +72,8 @@ run() {
 
 # BAD INPUTS
 # A flipped result bit (beta_x of vector 5), a bench latency one short of the
-# solver's, and a latency above the limit must each fail.
+# solver's, a latency above the limit and ports that change too early must
+# each fail.
 flipped=$(awk '$1 == "5" && $2 == "0" {print $26}' "$bad")
 [ -n "$flipped" ] || fail "no vector 5 of context 0 in $bad"
 run "$build/bad_vectors.log" +vectors="$bad" +shown=100 && fail "bench passed on $bad"
@@ -92,6 +93,13 @@ run "$build/bad_limit.log" +vectors="$bad" +latency=48 && fail "bench passed wit
 grep -q '^FAIL LATENCY 48 is above the 47 cycles' "$build/bad_limit.log" \
   || fail "bench did not refuse LATENCY 48 ($build/bad_limit.log)"
 grep -m 1 '^FAIL LATENCY' "$build/bad_limit.log"
+
+# The ports change one position earlier than the accumulators do, so the
+# conversions at their last held position must trip the solver's hold check.
+run "$build/bad_hold.log" +vectors="$bad" +hold=2 && fail "bench passed with the ports held one position short"
+grep -q '^\[[0-9]*\] %Error: .*HOLD converter [0-9] position [0-9]' "$build/bad_hold.log" \
+  || fail "solver reported no hold violation with the ports held one position short ($build/bad_hold.log)"
+grep -m 1 'HOLD converter' "$build/bad_hold.log"
 
 # BENCH
 run "$build/bench.log" +vectors="$vectors"

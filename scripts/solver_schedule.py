@@ -34,9 +34,50 @@ RUNS_ON = {"conv": ["CONV"], "tp": ["TP"], "recip": ["RECIP"]}
 OUTPUT_CONTEXT = {"beta0": 1, "beta_x": 0, "beta_y": 0}
 SLOPE_CONTEXT = 0
 
+# MOMENT HOLD
+# Converters read the accumulators of the moments unit in place. The next
+# slot's first tap clears a stage-k accumulator at slot cycle 8 + k, and
+# context 1 samples at slot cycle 4, so a stage-k moment can be converted at
+# chain positions up to k + HOLD. Context 0 samples at slot cycle 28 and holds
+# to position 20, so the shared positions follow context 1.
+HOLD = 3
+MOMENTS_RTL = ROOT / "rtl" / "skr_lane_moments.sv"
+
 
 def unit_kind(unit):
     return next(kind for kind, names in UNITS.items() if unit in names)
+
+
+def fail(message):
+    print(f"solver-schedule: FAIL {message}")
+    sys.exit(1)
+
+
+# A stage-k accumulator is cleared by the first-tap flag of its stage, first
+# for stage 1 and first<k-1>[...] after it.
+def moment_stages(path=MOMENTS_RTL):
+    """("M" or "N", index) -> stage of its accumulator in the moments unit."""
+    if not path.is_file():
+        fail(f"no moments unit {path}")
+    clears = re.compile(r"^\s*(\w+)\s*<=\s*\d+'\(base\(40'\((\w+)\),\s*first(\d?)(?:\[\d+\])?\)", re.MULTILINE)
+    found = {}
+    for name, again, flag in clears.findall(path.read_text()):
+        if name != again:
+            fail(f"{path.name}: {name} is cleared from {again}")
+        found[name] = int(flag) + 1 if flag else 1
+    stages = {}
+    for origin, names in (("M", skr_arith.MOMENTS), ("N", skr_arith.RHS_MOMENTS)):
+        for index, (p, q) in enumerate(names):
+            name = f"{origin.lower()}{p}{q}"
+            if name not in found:
+                fail(f"{path.name} has no accumulator {name}")
+            stages[(origin, index)] = found[name]
+    return stages
+
+
+def hold_limits(ops, hold):
+    stages = moment_stages()
+    return {name: stages[o.flags["source"]] + hold for name, o in ops.items() if o.kind == "conv"}
 
 
 # DATAFLOW OF THE SPLIT SOLVES
@@ -257,8 +298,9 @@ def latest_starts(ops, target):
 # are placed cycle by cycle in the order of a priority, and the priorities and
 # the conversion order are improved by annealing.
 class Scheduler:
-    def __init__(self, ops, seed):
+    def __init__(self, ops, seed, limits):
         self.ops = ops
+        self.limits = limits
         self.wanted = context_ops(ops)
         self.consumers = consumer_map(ops)
         self.rng = random.Random(seed)
@@ -267,8 +309,14 @@ class Scheduler:
         late = latest_starts(ops, 60)
         self.conversions = sorted((n for n, o in ops.items() if o.kind == "conv"),
                                   key=lambda n: (late[n] + self.rng.random(), n))
+        if not self.held(self.conversions):
+            self.conversions.sort(key=limits.__getitem__)
+        assert self.held(self.conversions), "no conversion order keeps every moment within its hold"
         self.priority = {(c, n): late[n] + START[c] + self.rng.random()
                          for c in (0, 1) for n in sorted(self.wanted[c]) if ops[n].kind != "conv"}
+
+    def held(self, conversions):
+        return all(index // CHAINS <= self.limits[name] for index, name in enumerate(conversions))
 
     def decode(self, conversions=None, priority=None):
         conversions = conversions or self.conversions
@@ -345,6 +393,8 @@ class Scheduler:
                 j = self.rng.randrange(len(conversions))
                 conversions = list(conversions)
                 conversions[i], conversions[j] = conversions[j], conversions[i]
+                if not self.held(conversions):
+                    continue
             else:
                 key = self.rng.choice(keys)
                 priority = dict(priority)
@@ -631,9 +681,20 @@ def check_schedule(ops, wanted, issue, ready, allocation, latency):
         for name in wanted[c]:
             assert (c, name) in issue, ("unscheduled", c, name)
     assert latency + 1 <= MAX_LATENCY, f"latency {latency} leaves no cycle for done within {MAX_LATENCY}"
-    # the conversion chains of one context must be empty before the other context loads them
+    # the positions of one context must end before the other context's start restarts them
     positions = max(t - START[c] for (c, n), t in issue.items() if ops[n].kind == "conv") + 1
-    assert positions <= OFFSET and positions <= PERIOD - OFFSET, ("chain overlap", positions)
+    assert positions <= OFFSET and positions <= PERIOD - OFFSET, ("position overlap", positions)
+
+
+def check_hold(ops, issue):
+    """Every conversion reads its accumulator before the next pass changes it."""
+    limits = hold_limits(ops, HOLD)
+    late = []
+    for (c, name), t in sorted(issue.items()):
+        if ops[name].kind == "conv" and t - START[c] > limits[name]:
+            late.append(f"{name} of context {c} at position {t - START[c]}, held to {limits[name]}")
+    if late:
+        fail("conversions after their accumulator changes: " + "; ".join(late))
 
 
 def check_lifetimes(ops, issue, ready, allocation):
@@ -975,19 +1036,24 @@ def emit(ops, issue, ready, allocation, latency, path, command):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--output", default=str(ROOT / "rtl" / "skr_solver_schedule.sv"))
-    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--seed", type=int, default=13)
     parser.add_argument("--tries", type=int, default=4, help="annealing runs of the schedule")
-    parser.add_argument("--steps", type=int, default=20000, help="annealing steps of each schedule run")
+    parser.add_argument("--steps", type=int, default=40000, help="annealing steps of each schedule run")
     parser.add_argument("--allocation-steps", type=int, default=300000)
     parser.add_argument("--map", help="also write the schedule and register map here")
+    parser.add_argument("--hold", type=int, default=HOLD,
+                        help=f"chain positions after its stage k that the annealer lets a stage-k moment wait "
+                             f"(default {HOLD}, what the lane holds). The check always takes {HOLD}, so a "
+                             f"larger value is a bad input that must fail.")
     args = parser.parse_args()
 
     graph = build_graph()
     ops = machine_ops(graph)
     wanted = context_ops(ops)
+    limits = hold_limits(ops, args.hold)
     best = None
     for seed in range(args.seed, args.seed + args.tries):
-        scheduler = Scheduler(ops, seed)
+        scheduler = Scheduler(ops, seed, limits)
         found = scheduler.anneal(args.steps)
         if found and (best is None or found[:2] < best[0][:2]):
             best = (found, scheduler.conversions)
@@ -996,6 +1062,7 @@ def main():
     before = allocation.cost()
     after = allocation.improve(args.allocation_steps)
     check_schedule(ops, wanted, issue, ready, allocation, latency)
+    check_hold(ops, issue)
     check_lifetimes(ops, issue, ready, allocation)
     command = "scripts/solver_schedule.py"
     positions, registers, read_legs, write_legs, columns = emit(ops, issue, ready, allocation, latency,

@@ -21,6 +21,10 @@ module skr_solver_tb #(
   localparam int F_BETA_X = 25;
   localparam int F_BETA_Y = 26;
 
+  // Moments unit stage of each accumulator
+  localparam int MOMENT_STAGE [15] = '{1, 2, 2, 3, 3, 3, 4, 4, 4, 4, 5, 5, 5, 5, 5};
+  localparam int RHS_STAGE [6] = '{3, 4, 4, 5, 5, 5};
+
   // CLOCK AND DUT
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -61,6 +65,7 @@ module skr_solver_tb #(
   int    idle_percent = 10;
   int    reset_count = 3;
   int    shown = 10;
+  int    hold = 3;
 
   int    cycle = 0;
   int    value_errors = 0;
@@ -211,6 +216,7 @@ module skr_solver_tb #(
 
   // STIMULUS
   int  sample_vector = -2;  // vector whose moments the next cycle carries, -1 for noise of an idle start
+  int  position = -1;       // cycles since the last sampling cycle, -1 after a reset
   int  groups [$];          // first vector of each regularization group
   int  group = 0;
   bit  first_slot = 1'b1;   // context 1 has no job in the first slot of a run
@@ -262,6 +268,7 @@ module skr_solver_tb #(
     rst_n = 1'b0;
     start = 1'b0;
     sample_vector = -2;
+    position = -1;
     for (int i = 1; i < length; i++) begin
       tick();
       moments = 510'(noise());
@@ -280,6 +287,24 @@ module skr_solver_tb #(
     end
   endtask
 
+  // PORT HOLD
+  // The ports change as the lane's accumulators do. After a sampling cycle a
+  // moment of stage k holds to position k + hold and is noise from then on.
+  // The lane holds context 0 longer, but both contexts share the positions.
+  task automatic change_ports();
+    logic [509:0] fresh_moments;
+    logic [167:0] fresh_rhs;
+    fresh_moments = 510'(noise());
+    fresh_rhs = 168'(noise());
+    if (position >= 0) position++;
+    for (int i = 0; i < 15; i++) begin
+      if (position < 0 || position > MOMENT_STAGE[i] + hold) moments[34 * i +: 34] = fresh_moments[34 * i +: 34];
+    end
+    for (int i = 0; i < 6; i++) begin
+      if (position < 0 || position > RHS_STAGE[i] + hold) rhs[28 * i +: 28] = fresh_rhs[28 * i +: 28];
+    end
+  endtask
+
   // Drives one cycle of the slot at phase. Returns 1 when a reset was run, so
   // that the caller starts a new run.
   task automatic drive_cycle(input int phase, output bit was_reset);
@@ -290,9 +315,13 @@ module skr_solver_tb #(
     if (sample_vector >= 0) begin
       moments = vector_moments(sample_vector);
       rhs = vector_rhs(sample_vector);
-    end else begin
+      position = 0;
+    end else if (sample_vector == -1) begin
       moments = 510'(noise());
       rhs = 168'(noise());
+      position = 0;
+    end else begin
+      change_ports();
     end
     sample_vector = -2;
     if (reset_phase >= 0 && phase == reset_phase) begin
@@ -319,12 +348,14 @@ module skr_solver_tb #(
     void'($value$plusargs("idle_percent=%d", idle_percent));
     void'($value$plusargs("resets=%d", reset_count));
     void'($value$plusargs("shown=%d", shown));
+    void'($value$plusargs("hold=%d", hold));
     latency = dut.LATENCY;
     if ($value$plusargs("latency=%d", latency)) begin
       $display("bench takes LATENCY as %0d in place of the solver's %0d", latency, dut.LATENCY);
     end
     $display("solver LATENCY %0d, context 0 starts %0d cycles after context 1, vectors %s", latency, OFFSET,
              vector_file);
+    $display("ports hold a stage-k moment to position k + %0d after sampling", hold);
 
     if (OFFSET < 1 || OFFSET >= SLOT) setup_fail($sformatf("OFFSET %0d outside 1 to %0d", OFFSET, SLOT - 1));
     if (latency > LATENCY_LIMIT) begin
