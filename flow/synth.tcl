@@ -70,16 +70,14 @@ foreach module $units {
   setattr -mod -set keep_hierarchy 1 $module
 }
 
-# The units inside a lane and the solver's arithmetic units are kept apart
-# too. Mapped with the whole lane, ABC's area recovery relaxed each cone to the
-# slowest one in the lane, the refinement's multiplier. Kept apart, each unit
-# is mapped against its own paths. Placed setup was -185.1 ps with the lane in
-# one piece (t15c), -82.2 ps with the arithmetic units apart (t15d) and -28.1 ps
-# with every lane unit apart (t16c), for 3.7% more cell area.
-set kept_units {
-  skr_ftp skr_frecip skr_int_to_float skr_steer skr_solver
-  skr_lane_jobs skr_lane_weight skr_lane_moments skr_lane_refine skr_lane_results
-}
+# The solver's arithmetic units, the steering units and the refinement are
+# kept apart too. Mapped with the whole lane, ABC's area recovery relaxed each
+# cone to the slowest one in the lane, the refinement's multiplier. Kept
+# apart, each is mapped against its own paths. Placed setup was -185.1 ps with
+# the lane in one piece (t15c), -111.7 ps with the arithmetic units apart
+# (t16b), -28.1 ps with every lane unit apart (t16c, 44,169 um2 of cells) and
+# -3.3 ps with the refinement apart as well (t16d, 42,823 um2).
+set kept_units {skr_ftp skr_frecip skr_int_to_float skr_steer skr_lane_refine}
 foreach module $modules {
   if {[lindex [split $module \$] 0] in $kept_units} {
     setattr -mod -set keep_hierarchy 1 $module
