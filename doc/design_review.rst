@@ -272,3 +272,53 @@ answers the findings as follows. ``scripts/solver_review.py`` was run on it afte
   both fail the check. With about three taps of weight the six-term fit is not determined and the fixed
   point of both solvers goes astray; at regularization 64 the new solve gives 2000 and r14's 1999. No
   minimum regularization for narrow tables is stated yet.
+
+Review of the in-place moment reads
+-----------------------------------
+
+In e1cf7cb the converters stopped copying the moments into shift chains in the sampling cycle and read
+the accumulators in place, at positions 0 to 7 after it, with every conversion of a stage-k accumulator
+at position k+3 or earlier. The change was reviewed against the requirements, the specification and the
+RTL, looking for any sequence in which an accumulator changes before its last read. The ids below are
+this section's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 25 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, result now
+   * - M1
+     - No sign-off or CI run checks the RTL assertion that guards the reads in the whole design. The
+       sign-off bench is built without assertions, and ``scripts/solver_bench.sh`` drives the solver
+       alone with ports that follow the generator's own hold rule, not the lane's timing.
+     - low
+     - A project script that builds the top-level testbench with assertions and runs its 11 runs.
+     - A scratch build of the sign-off testbench with ``--assert``: 11 of 11 runs pass with no ``HOLD``
+       error at LANES = 4 and at LANES = 5, and 33 more runs at other seeds and starts. A control in
+       which m10 is cleared one stage early fires ``HOLD converter 2 position 5``, and the sign-off bench
+       catches it by value too (workload, frame_edges and reset_core fail on pixels). Open, the script is
+       not written.
+   * - M2
+     - The hold of 3 positions is a constant in ``scripts/solver_schedule.py``. It follows from the
+       lane's start at slot cycle 3, the first tap at cycle 0 and the eight weight stages, which the
+       generator does not read. Three reads have no spare cycle (converter 0 at positions 6 and 7,
+       converter 2 at position 5), so a weight stage taken out would break them while the generator and
+       the solver bench still pass.
+     - low
+     - Derive the hold in the generator from the lane's start cycle and weight stage count, and fail
+       when they disagree; or run M1's script in ``make test``.
+     - A control with the read-data register made a pass-through fails 9 of 11 assertion runs at exactly
+       those reads, and the sign-off bench catches it by value (workload output 000000). Open.
+
+These cases were shown safe from the RTL: an empty tap carries weight 0 and no first-tap flag, so empty
+slots change nothing; the lane's clock gate changes state only at a slot start, so no read spans a
+gap; a core reset in the middle of the positions clears them, and the stage registers that are not reset
+have flushed into the accumulators by the edge that ends cycle 3 of the first slot, before context 1
+samples at cycle 4 (that slot's results are ignored); BIST is refused while the block is busy; and the
+lane timing does not depend on LANES. A reset sweep of 80 runs put the reset at 24 different cycles, but
+did not show that it fell inside the positions of a given lane, and no test aims at a one-cycle gap
+between slots. No gate-level or four-state run was made for this change.
