@@ -5,6 +5,8 @@ import argparse
 import os
 import sys
 
+import numpy as np
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
@@ -22,6 +24,7 @@ SETTINGS = {
     "full": dict(regularization=0xFFFF, steer_gain=0xFFFF, refine_gain=0xFFFF, steer_floor=0xFFFF),
     "strong": dict(regularization=200, steer_gain=0x0180, refine_gain=0x0040, steer_floor=1000),
     "sparse": dict(regularization=0, steer_gain=0x0300, refine_gain=0x0100, steer_floor=64),
+    "steep": dict(regularization=16, steer_gain=0xFFFF, refine_gain=0xFFFF, steer_floor=1),
 }
 
 # TABLE SETS
@@ -80,6 +83,12 @@ class Case:
 
 def frame_pixels(width, height, seed):
     return model.textured_frame(width, height, seed=seed)
+
+
+def faint_pixels(width, height, seed, contrast):
+    pixels = np.array(frame_pixels(width, height, seed), dtype=np.float64)
+    pixels = np.rint(2048.0 + (pixels - pixels.mean()) * contrast)
+    return np.clip(pixels, 0, model.PIXEL_MAX).astype(np.int64).tolist()
 
 
 # CASES
@@ -204,6 +213,12 @@ def case_frame_edges():
     case.frame(frame_pixels(10, 7, 53), settings_for("mild", 10, 7), 1)
     case.frame(frame_pixels(14, 3, 54), settings_for("zero", 14, 3), 1)
     case.frame(frame_pixels(8, 4, 55), settings_for("default", 8, 4), 1)
+
+    # faint frame at full refine gain
+    # Frame 6 is 8x4 at 10% contrast around 2048 with both gains at 0xFFFF. Bit 6 of the refinement's
+    # high partial product stuck at 1 in lane 3 changes 3 of its 128 pixels at four lanes and 2 at
+    # five, where no other frame of the suite shows it at the output.
+    case.frame(faint_pixels(8, 4, 71, 0.1), settings_for("steep", 8, 4), 1)
     return case
 
 
