@@ -28,6 +28,11 @@ t15b   arithmetic units apart in synthesis  detailed placement  -304.4    -206  
 r15    release run at 139e11d               sign-off command    -349.9    -646        +4.2 ps   0         0     53% of core
 t15c   new solver (8702b82), flow as is     detailed placement  -185.1    -388        +4.4 ps   n/a       n/a   57% of the frozen core
 t15d   new solver, units apart in synthesis detailed placement  -82.2     -15.3       +4.4 ps   n/a       n/a   60% of the frozen core
+t16a   frozen core, new scan bridges        detailed placement  -79.2     -6.6        +4.4 ps   n/a       n/a   60% of the frozen core
+t16b   three converters, Booth rows         detailed placement  -111.7    -12.1       +3.9 ps   n/a       n/a   58% of the frozen core
+t16c   every lane unit apart in synthesis   global route        -97.2     -4.1        +10.0 ps  0         n/a   53% of core
+t16d   refinement apart in synthesis        detailed placement  -3.3      -0.005      +4.2 ps   n/a       n/a   58% of the frozen core
+t16e   accumulators read in place           T16E_STAGE          T16E_WNS  T16E_TNS    T16E_H    T16E_OV   T16E  T16E_AREA
 =====  ===================================  ==================  ========  ==========  ========  ========  ====  ===============
 
 Placed figures before the tree use ideal clocks; from the tree on, clocks are propagated. r05's removal of
@@ -50,3 +55,6 @@ r14d reads r14's detailed placement with ``scripts/path_diagnosis.tcl`` (runs/r1
 t15a to t15d are trials at 4 threads beside r15 (runs/r15_placement_trials); t15a was stopped after 62
 minutes in global placement. t15c and t15d grew the outline with their synthesized area, and their area
 column gives the same cells in the frozen core. r15's figures are taken as r14's (runs/r15_release_run).
+t16a to t16e are trials of the new solver's area and of the units-apart synthesis (runs/r16_placement_trials),
+at 4 threads to detailed placement; t16c's row is its global route after repair, and its detailed route was
+stopped. T16E_NOTE

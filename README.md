@@ -13,38 +13,39 @@ The picture is r15's final database (the release run of 139e11d), every cell col
 serves (`make unit-picture`): the six line buffers at the north-west, the front end below them (gradient
 and covariance unit in brown), and the four lanes in blue, green, red and purple, each with its solver
 (darkest), moment accumulator, refinement and steering, weight unit, job logic and table SRAM against the
-north edge. Pins are magenta. It shows r14's RTL; the new solver described below is not yet placed.
+north edge. Pins are magenta. It shows r14's RTL; the new solver described below has been placed and
+routed only in trials.
 
 The design is **not signed off**, and release 1.0 has not been made. The last release run, r15
-(`make signoff` in a clean clone of 139e11d; runs/r15), passes every check that had reported when this was
-written but slack and clocks: DRC, LVS, grid, IR, crossings, rtl, equivalence, gate simulation, structure,
-placement, macros, power, parasitics, electrical, corners, sdc, constrained, exceptions, bench, coverage,
-mutants and size. Its setup at SS misses
-by 350 ps in the lanes, as r14's did. The cause is
-logic depth in the solver and the refinement (runs/r14_path_diagnosis), so the solver has been redesigned:
-split solves by scaled elimination on three two-product units, every operand from an operand register,
-a 17-bit mantissa inside and a 44-cycle schedule. That RTL is in (8702b82), matches the model bit for bit
-and passes the testbench, the solver's own bench and the mutants. It has been placed only in trials: -185.1 ps
-with the flow as it is and -82.2 ps with its arithmetic units kept apart in synthesis, against -290.3 ps, but
-it needs 57 to 60% of the frozen core (runs/r15_placement_trials).
+(`make signoff` in a clean clone of 139e11d; runs/r15), passes every check that had reported when it was
+recorded but slack and clocks. Its setup at SS misses by 350 ps in the lanes, because the solver's and
+the refinement's logic was too deep (runs/r14_path_diagnosis). The solver has since been redesigned: split
+solves by scaled elimination on three two-product units, every operand from an operand register, a
+17-bit mantissa inside and a 44-cycle schedule (8702b82), then made smaller with no change of result
+(5a16d70, e1cf7cb). The flow now keeps the solver's arithmetic units, the steering units and the
+refinement apart in synthesis (3bc0d2f). In trials at the present commit's RTL and flow (runs/r16) the
+placed miss is -30.3 ps (t16e, against -290.3 ps in r15), inside the -47 ps gate before routing, and the
+global route of a sibling trial left -97.2 ps (t16c). The design no longer fits the frozen outline at 54%:
+the floorplan then builds a larger 4:1 core at 54% (t16e: 566.352 x 144.180 um, 9.2% over the die area
+goal), and the cells would fill 56.5% of the frozen core.
 
 ## Targets and results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| output rate (workload, 512-pixel rows) | at least 62.2 Mpixel/s | 66.28 Mpixel/s | sign-off bench on the new solver, 5b2c4d6 |
+| output rate (workload, 512-pixel rows) | at least 62.2 Mpixel/s | 66.28 Mpixel/s | sign-off bench, RTL of e1cf7cb with the cases of 861e9a6 |
 | fit error against the double-precision fit (textured frame) | no worse than r14's solve (1 LSB, mean 0.113 LSB) | 1 LSB, 0.084 LSB | model, 8702b82 |
 | BIST cycles, all 10 macros | at most 4,000 | 2,566 on the final netlist | r15 own check, 139e11d |
 | BIST per-macro fail flag and first failing address | shown on the gate netlist | both injected faults found | r15 own check, 139e11d |
-| testbench runs | all pass | 16 of 16 (sign-off bench items); solver bench 1,700 systems | r15, 139e11d; new solver 5b2c4d6 |
-| coverage (lines, branches), mutants | 90% each; 85% and 70% caught | 98.9%, 96.9%; 27 of 30, 20 of 20 | new solver, 5b2c4d6 (r15: pass) |
+| testbench runs | all pass | 16 of 16 (sign-off bench items); solver bench 1,700 systems | RTL of e1cf7cb, cases of 861e9a6; r15, 139e11d |
+| coverage (lines, branches), mutants | 90% each; 85% and 70% caught | 98.97%, 96.94%; 29 of 30, 20 of 20 | RTL of e1cf7cb, cases of 861e9a6 (r15: pass) |
 | size (synthesized cells) | at most 460,000 (locked) | 226,350 without buffers and ties | r15, 139e11d |
-| placed setup WNS at SS | about -47 ps or better | -290.3 ps (TNS -564 ns); new solver -185.1 ps, -82.2 ps with units apart (trials) | r15, 139e11d; t15c, t15d on 8702b82 |
-| setup WNS / TNS at SS after the tree, after global route | 0 | -311.6 / -640 ns, -365.2 / -815 ns | r15, 139e11d |
+| placed setup WNS at SS | about -47 ps or better | -30.3 ps (TNS -0.11 ns); r15: -290.3 ps (TNS -564 ns) | t16e at 3bc0d2f's flow and e1cf7cb's RTL; r15, 139e11d |
+| setup WNS / TNS at SS after the tree, after global route | 0 | new solver -24.8 ps / -0.07 ns, -97.2 ps / -4.1 ns; r15: -311.6 / -640 ns, -365.2 / -815 ns | t16c (every lane unit apart, b3b4851); r15, 139e11d |
 | setup WNS / TNS at SS, routed, after the ECO | 0 | -349.9 ps / -646 ns (flow's SDC) | r15, 139e11d |
 | hold WNS, worst of SS and FF, routed, after the ECO | 0 or better | +4.2 ps after 4 swaps (r14: +1.0) | r15, 139e11d |
 | sign-off timing, every mode and corner | no negative slack | setup -349.9 ps at SS (func, capture, bist), -7.0 ps at TT (4 endpoints); no hold or port miss | r15, 139e11d |
-| outline | 4:1 strip, 54% utilization, die at most 74,745 um2 | 542.808 x 137.700 um die (74,744.7 um2); 53.2% at the final database; the new solver grows it (core 568.1 x 142.6 um) | r15, 139e11d; CI on 8702b82 |
+| outline | 4:1 strip, 54% utilization, die at most 74,745 um2 | r15: 542.808 x 137.700 um die (74,744.7 um2), 53.2% at the final database; new solver: 56.5% of the frozen core at detailed placement, so the floorplan builds a 566.352 x 144.180 um die (81,656 um2) at 54% | r15, 139e11d; t16e |
 | global route overflow | none | 0 | r15, 139e11d |
 | detailed route | no violation | none (51 min 32 s at 12 threads, 35.5 GB peak) | r15, 139e11d |
 | DRC (rule deck) | no class beyond a stock block's | pass | r15, 139e11d |
@@ -52,7 +53,7 @@ it needs 57 to 60% of the frozen core (runs/r15_placement_trials).
 | static IR drop | at most 2.4% (3% at 1.25 times the load) | VSS 2.08%, VDD 1.20% at 156 mW (r13: VSS 2.57%) | r15, 139e11d |
 | clock insertion delay (core_clk), global skew | measured | 435.5 / 478.9 / 519.0 ps, 83.6 ps | r15 own check, 139e11d |
 | port registers against the mean clock arrival | within 5% of the period (47.2 ps) | +19.6 ps, all 126 core_clk port registers inside | r15 own check, 139e11d |
-| scan chains | 20, within 8 flops, hops at most 40 um | 20 of 1,442 to 1,446, longest hop 35.5 um | r15 own check, 139e11d |
+| scan chains | 20, within 8 flops, hops at most 40 um | 20 of 1,442 to 1,446, longest hop 35.5 um (new flow: 1,550 to 1,552, 36.0 um in t16a) | r15 own check, 139e11d; t16a |
 | scan shift through every chain | all pass | 20 of 20 on the final netlist, 1,702 shift cycles | r15 own check, 139e11d |
 | no control output unknown after reset (four-state) | pass | pass on the final netlist | r15 own check, 139e11d |
 | SLVT share | at most 35% | 20.36% of standard cells | r15 own check, 139e11d |
@@ -62,7 +63,8 @@ it needs 57 to 60% of the frozen core (runs/r15_placement_trials).
 r15's figures are those of its record (runs/r15_release_run.rst); the rows that name no run of the
 sign-off command come from the flow's logs and the own checks in that run. The new solver's rows come from
 `signoff run --only lock,design,bench,coverage,mutants` and `scripts/solver_bench.sh` on the working tree of
-the named commit just before it was committed, and from the model's `error_statistics`.
+the named commit just before it was committed, and from the model's `error_statistics`. The trials t16a to
+t16e are recorded in runs/r16_placement_trials.rst.
 
 ## What is closed and what is open
 
@@ -73,21 +75,24 @@ the hold buffers from 17,394 to 3,718 and the final database from 55.1% to 53.2%
 
 Open, each with its figure in `signoff/pending`:
 
-- **Setup timing.** r15 misses setup at SS by 350 ps in the lanes, as r14. The diagnosis of r14's
-  placement (runs/r14_path_diagnosis) put 888 of the worst 2,000 endpoints in the solver, 455 in the
-  refinement and 268 in the steering units, with logic too deep even without wires. The solver is
-  redesigned (specification, "Solver redesign"; design review, "Solver redesign review") and in the RTL;
-  the refinement and steering units are not changed yet. Trials t15a and t15b (runs/r15_placement_trials)
-  showed that timing-driven placement does not finish in a release run's time at this size, and that
-  keeping the arithmetic units apart in synthesis shortens their logic but lengthens the wires.
-- **Utilization.** 53.2% at r15's final database against the 54% that the frozen outline was sized for.
-  The new solver adds about 8,400 cells a lane (solver synthesized alone), which will take the block above
-  54% unless repair adds less once timing is closer.
+- **Setup timing.** r15 misses setup at SS by 350 ps in the lanes. The new solver and the units-apart
+  synthesis take the placed miss to -30.3 ps (t16e), but the global route of t16c still left -97.2 ps
+  (109 endpoints), nearly all in the steering units' radix-4 quotient step (`u_steer/div_x`). The path
+  diagnosis of t16c finds every one of its worst 2,000 endpoints meeting without wires and a median loss of
+  138 ps to them, so the steering unit's stages are the next to shorten. No release run of the new solver
+  has been made yet, so the sign-off timing figures are still r15's.
+- **Outline and utilization.** The new solver's cells do not fit the frozen core at 54%: 56.5% at detailed
+  placement in t16e after three changes that cut the solver's area with no change of result (t16a: 59.6%).
+  The floorplan keeps the frozen outline only for a design that fits it, so the die grows to 81,656 um2
+  against the 74,745 um2 goal, and the goal check will report it. The floorplan check in CI holds the
+  54%. r15's final database was at 53.2%, under the 54 +- 0.5% that the own check asks.
 - **Clocks.** r15's clocks check fails only on clock-pin slew at TT: 80.8 ps against 60 ps at 5 of 29,097
   pins, behind r14's solver (`u_solver.fms_acc_fetched`), which the new solver replaces. Port-register skew
   and insertion pass (r12 missed them). IR drop passes: VSS 2.08%, VDD 1.20% (r15; r13's VSS was 2.57%).
 - **Narrow tables.** With a kernel table that gives weight to about three taps and regularization 1, a flat
   field is not reproduced by the new solve or by r14's (review finding R8).
+- **Mutants.** 29 of 30 are caught. Survivor 24, the redundant term of the frame flush condition, was
+  found redundant in r03, but the check leaves it as a survivor rather than a proved equivalent.
 
 ## RTL freeze
 
@@ -107,6 +112,12 @@ from a report, a review finding or a failing test, and names it in its commit. C
   -350.2 ps at SS in the solver, -7.3 ps at TT from the table read data into `u_weight.product`) and the
   path diagnosis of r14's placement, which found the solver's logic too deep for any placement; the 17-bit
   mantissa and the slope guard answer review findings R3 and R2.
+- The solver takes three converters in place of four, its two-product unit forms its products from
+  radix-4 Booth rows, and the converters read the moment accumulators in place instead of three shift
+  chains (5a16d70, e1cf7cb; `skr_solver.sv`, `skr_solver_schedule.sv`, `scripts/solver_schedule.py`,
+  `skr_ftp.sv`). Reason: the floorplan report that the new solver does not fit the frozen outline at 54%
+  (pending row `outline`; t15c and t15d needed 57 to 60% of the frozen core). Each change gives the same
+  results: the solver bench, `scripts/ftp_equiv.sh` and the sign-off bench.
 
 ## Use
 
