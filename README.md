@@ -142,10 +142,16 @@ netlists, SPEF, Liberty models at SS and FF, resolved SDC of every mode) and rea
 database it took 43 minutes at 2 threads. `make test-description` writes `doc/scan_chains.rst` from the
 final database, and `make unit-picture` the unit-coloured picture. Other targets: `make cases` (regenerates
 the test cases from the reference model), `scripts/solver_bench.sh` (the solver's own testbench), the flow
-stages by name (`make synth` to `make gds`) and `make picture`.
+stages by name (`make synth` to `make gds`), `make picture` and `scripts/ftp_equiv.sh` (the Booth
+two-product unit against the AND-array one it replaced).
 
-Release 1.0 waits for a release run of the new solver in the frozen outline; its hand-off views, run record
-and `signoff run --release` verdict will be named here.
+Two frames of the cases aim at mutants that the others missed. Frame R5 of the registers case leaves
+lane 1's narrow kernel a single weighted tap, so M(2,2) falls below 256 where no floor may act. The last
+frame of frame_edges is faint (10% contrast) at full refine and steering gain, so one wrong bit of the
+refinement's partial product reaches lane 3's pixels instead of rounding away.
+
+Release 1.0 waits for a release run of the new solver; its hand-off views, run record and `signoff run
+--release` verdict will be named here.
 
 The project needs these tools on the machine: `signoff` (the project's sign-off command), Yosys with
 `read_slang`, OpenROAD, KLayout with its Python module, Verilator, Icarus Verilog, Python 3 with NumPy, and
