@@ -81,7 +81,7 @@ proc cell_class {name master} {
 }
 
 proc register_base {local} {
-  if {[regexp {^([A-Za-z0-9_]+)\.} $local -> base]} {
+  if {[regexp {^([A-Za-z0-9_]+)[./]} $local -> base]} {
     return $base
   }
   regsub {(\[[0-9]+\])*_reg$} $local {} base
