@@ -100,7 +100,10 @@ module skr_steer (
   logic        [16:0] den;
   logic        [18:0] den_triple;
   logic        [16:0] start_partial;
+  logic        [19:0] partial_less_trace;    // start_partial - trace
+  logic        [19:0] partial_less_double;   // start_partial - 2 trace
   logic        [3:0]  start_digits;
+  logic        [16:0] root_triple;           // 3 root + 1 while the root steps run
   logic        [16:0] x11;
 
   // PRODUCT ACCUMULATORS
@@ -108,6 +111,8 @@ module skr_steer (
   logic        [24:0] p11;
   logic        [7:0]  m12;
   logic signed [41:0] w12;
+  logic               w12_saturated;
+  logic        [16:0] u22;
 
   // MULTIPLIER
 
@@ -134,34 +139,51 @@ module skr_steer (
 
   // NORMALIZING SHIFT
 
-  logic [4:0] sum_length;
-  logic [3:0] norm_shift;
+  logic [4:0]  sum_length;
+  logic [3:0]  norm_shift;
+  logic [12:0] norm_select;     // norm_shift as one-hot
   logic [15:0] a_shifted;
   logic [15:0] c_shifted;
 
   always_comb begin
     sum_length = bit_length({4'd0, trace_wide});
     norm_shift = (sum_length > 5'd16) ? 4'(sum_length - 5'd16) : 4'd0;
-    a_shifted = 16'(a_term >> norm_shift);
-    c_shifted = 16'(c_term >> norm_shift);
+    norm_select[0] = ~|trace_wide[27:16];
+    for (int k = 1; k <= 12; k++) begin
+      norm_select[k] = trace_wide[15 + k] && ~|(trace_wide >> (16 + k));
+    end
+    a_shifted = '0;
+    c_shifted = '0;
+    for (int k = 0; k <= 12; k++) begin
+      if (norm_select[k]) begin
+        a_shifted = a_shifted | 16'(a_term >> k);
+        c_shifted = c_shifted | 16'(c_term >> k);
+      end
+    end
   end
 
   // MAGNITUDE AND TINY TRACE ROOT
 
   logic signed [26:0] b_signed;
   logic        [26:0] b_magnitude;
+  logic               b_wide;         // |b| > 32767
+  logic               b_small;        // |b| <= 3
   logic        [15:0] b_saturated;
   logic               tiny_next;
   logic        [2:0]  tiny_b;
   logic        [4:0]  tiny_det;
   logic        [2:0]  tiny_root;
 
+  // The limits on |b| are read from b itself, so that they do not wait for the
+  // carry of the full negation.
   always_comb begin
     b_signed = signed'(b_term);
     b_magnitude = b_signed[26] ? 27'(-b_signed) : b_term;
-    b_saturated = (b_magnitude > 27'd32767) ? 16'h8000 : b_magnitude[15:0];
+    b_wide = b_signed[26] ? !(&b_term[25:15] && |b_term[14:0]) : |b_term[25:15];
+    b_small = b_signed[26] ? &b_term[25:2] && |b_term[1:0] : !(|b_term[25:2]);
+    b_saturated = b_wide ? 16'h8000 : b_signed[26] ? 16'(-b_term[15:0]) : b_term[15:0];
     tiny_next = (17'(a_term[15:0]) + 17'(c_term[15:0])) < 17'd8;
-    tiny_b = (b_magnitude > 27'd3) ? 3'd4 : b_magnitude[2:0];
+    tiny_b = !b_small ? 3'd4 : b_signed[26] ? 3'(-b_term[2:0]) : b_term[2:0];
     tiny_det = 5'(a_term[2:0] * c_term[2:0]);
     tiny_root = 3'd0;
     if (tiny_b < 3'd4) begin
@@ -175,29 +197,75 @@ module skr_steer (
 
   // FIRST ROOT DIGITS
 
-  logic [29:0] det_clamped;
-  logic [3:0]  det_pairs;
-  logic [4:0]  root_bits;
-  logic [31:0] det_aligned;
+  // The window that holds the leading root digits is picked from nibble flags
+  // instead of the bit length and an alignment shift, which were too slow in
+  // front of root8. det_reach[j] is set when the determinant has a bit at or
+  // above nibble j - 1, and window k (root_bits = 2k) holds nibbles k - 1 and
+  // k - 2.
+  logic [31:0] det_wide;
+  logic [9:1]  det_reach;
+  logic [8:1]  trace_reach;
+  logic [9:1]  lower_reach;
+  logic [8:2]  det_window;
+  logic [7:0]  window_byte;
   logic [3:0]  first_root;
   logic [7:0]  first_rem;
+  logic [16:0] first_triple;
+  logic [23:0] first_radicand;
+  logic [2:0]  first_steps;
   logic        skip_sqrt;
-  logic [4:0]  sqrt_lower;
+  logic [16:0] lower_partial;
+  logic [3:0]  lower_digits;
 
   // the determinant is read from the product register in the cycle after its pass
   always_comb begin
-    det_clamped = product[30] ? 30'd0 : product[29:0];
-    det_pairs = 4'((bit_length({2'd0, det_clamped}) + 5'd1) >> 1);
-    if (det_pairs <= 4'd4) begin
-      root_bits = 5'd4;
-    end else begin
-      root_bits = 5'(det_pairs) + 5'(det_pairs[0]);
+    det_wide = {2'd0, product[30] ? 30'd0 : product[29:0]};
+    det_reach[9] = 1'b0;
+    for (int j = 1; j <= 8; j++) begin
+      det_reach[j] = |(det_wide >> (4 * j - 4));
+      trace_reach[j] = |(trace >> (2 * j - 1));
     end
-    det_aligned = {2'd0, det_clamped} << (6'd32 - {root_bits, 1'b0});
-    first_root = root8(det_aligned[31:24]);
-    first_rem = det_aligned[31:24] - 8'(first_root * first_root);
-    skip_sqrt = tiny || det_clamped == 30'd0;
-    sqrt_lower = (trace_length > 5'(det_pairs)) ? trace_length : 5'(det_pairs) + 5'd1;
+    det_window[2] = !det_reach[3];
+    for (int k = 3; k <= 8; k++) begin
+      det_window[k] = det_reach[k] && !det_reach[k + 1];
+    end
+
+    window_byte = '0;
+    first_radicand = '0;
+    first_steps = '0;
+    for (int k = 2; k <= 8; k++) begin
+      if (det_window[k]) begin
+        window_byte = window_byte | 8'(det_wide >> (4 * k - 8));
+        first_radicand = first_radicand | 24'(det_wide << (32 - 4 * k));
+        first_steps = first_steps | 3'(k - 2);
+      end
+    end
+    first_root = root8(window_byte);
+    first_rem = window_byte - 8'(first_root * first_root);
+    first_triple = 17'(first_root) * 17'd3 + 17'd1;
+    skip_sqrt = tiny || !det_reach[1];
+
+    // half the larger of the trace length and det_pairs + 1, as a thermometer
+    lower_reach = det_reach | {1'b0, trace_reach};
+    lower_partial = '0;
+    lower_partial[0] = !lower_reach[1];
+    lower_digits = 4'd12;
+    for (int j = 1; j <= 8; j++) begin
+      lower_partial[2 * j] = lower_reach[j] && !lower_reach[j + 1];
+      if (lower_reach[j]) begin
+        lower_digits = 4'(12 - j);
+      end
+    end
+  end
+
+  // START LENGTH FROM THE TINY ROOT
+
+  logic [4:0]  tiny_lower;
+  logic [16:0] tiny_partial;
+
+  always_comb begin
+    tiny_lower = (trace_length > root_length) ? trace_length : root_length + 5'd1;
+    tiny_partial = first_partial(tiny_lower);
   end
 
   // RADIX-4 ROOT STEP
@@ -208,12 +276,23 @@ module skr_steer (
   logic [20:0] sqrt_try3;
   logic [1:0]  sqrt_digit;
   logic [19:0] sqrt_rem_next;
+  logic [16:0] root_triple_next;
+
+  // 3 (4 root + d) + 1 is 4 root_triple + 3d - 3
+  always_comb begin
+    case (sqrt_digit)
+      2'd0: root_triple_next = {root_triple[14:0] - 15'd1, 2'b01};
+      2'd1: root_triple_next = {root_triple[14:0], 2'b00};
+      2'd2: root_triple_next = {root_triple[14:0], 2'b11};
+      default: root_triple_next = {root_triple[14:0] + 15'd1, 2'b10};
+    endcase
+  end
 
   always_comb begin
     sqrt_x = {remainder[15:0], radicand[23:20]};
     sqrt_try1 = {1'b0, sqrt_x} - {3'd0, root, 3'b001};
     sqrt_try2 = {1'b0, sqrt_x} - {2'd0, root, 4'b0100};
-    sqrt_try3 = {1'b0, sqrt_x} - {2'd0, root, 4'd0} - {3'd0, root, 3'd0} - 21'd9;
+    sqrt_try3 = {1'b0, sqrt_x} - {1'b0, root_triple, 3'b001};
     if (!sqrt_try3[20]) begin
       sqrt_digit = 2'd3;
       sqrt_rem_next = sqrt_try3[19:0];
@@ -237,8 +316,8 @@ module skr_steer (
   logic [18:0] den_rem;
 
   always_comb begin
-    den_try1 = 20'(start_partial) - 20'(trace) - {4'd0, root, 1'b0};
-    den_try2 = 20'(start_partial) - {3'd0, trace, 1'b0} - {3'd0, root, 2'b00};
+    den_try1 = partial_less_trace - {4'd0, root, 1'b0};
+    den_try2 = partial_less_double - {3'd0, root, 2'b00};
     if (!den_try2[19]) begin
       den_digit = 2'd2;
       den_rem = den_try2[18:0];
@@ -284,16 +363,19 @@ module skr_steer (
 
   logic [24:0] p11_next;
   logic [7:0]  m12_next;
-  logic [40:0] gain_b_capped;
+  logic        gain_b_capped;
   logic [42:0] w12_sum;
-  logic [16:0] u22;
+  logic [41:0] w12_final;
 
+  // Saturation of w12 at 2^40 is absorbing, so it is kept as a flag and put
+  // into the value only before the sign is applied. A capped gain b with a
+  // nonzero digit always saturates, so the sum can take the uncapped low bits.
   always_comb begin
     p11_next = {p11[22:0], 2'b00} + (digit[0] ? 25'(x11) : 25'd0) + (digit[1] ? {7'd0, x11, 1'b0} : 25'd0);
     m12_next = (m12 << 2) + (digit[0] ? b_low : 8'd0) + (digit[1] ? {b_low[6:0], 1'b0} : 8'd0);
-    gain_b_capped = (product[41:40] != 2'd0) ? {1'b1, 40'd0} : product[40:0];
-    w12_sum = {w12[40:0], 2'b00} + (digit_delayed[0] ? 43'(gain_b_capped) : 43'd0) + (digit_delayed[1] ? {1'b0, gain_b_capped, 1'b0} : 43'd0);
-    u22 = 17'((25'h100_0000 - 25'(remainder) - p11) >> 8);
+    gain_b_capped = product[41:40] != 2'd0;
+    w12_sum = {w12[40:0], 2'b00} + (digit_delayed[0] ? 43'(product[39:0]) : 43'd0) + (digit_delayed[1] ? {2'd0, product[39:0], 1'b0} : 43'd0);
+    w12_final = w12_saturated ? {2'b01, 40'd0} : w12;
   end
 
   // C12 FROM THE SCALED SUM
@@ -404,7 +486,7 @@ module skr_steer (
             if (skip_sqrt) begin
               phase <= DIV;
               digit_valid <= 1'b1;
-            end else if (root_bits == 5'd4) begin
+            end else if (det_window[2]) begin
               phase <= DEN;
             end else begin
               phase <= SQRT;
@@ -454,6 +536,7 @@ module skr_steer (
       p11 <= '0;
       m12 <= '0;
       w12 <= '0;
+      w12_saturated <= 1'b0;
     end
 
     // magnitude, trace and tiny root
@@ -474,24 +557,30 @@ module skr_steer (
       mul_y <= {7'd0, b_term[26:17]};
     end
     if (phase == FRONT && count == 5'd4) begin
-      start_partial <= first_partial((trace_length > root_length) ? trace_length : root_length + 5'd1);
-      start_digits <= digits_after_first((trace_length > root_length) ? trace_length : root_length + 5'd1);
+      start_partial <= tiny_partial;
+      partial_less_trace <= 20'(tiny_partial) - 20'(trace);
+      partial_less_double <= 20'(tiny_partial) - {3'd0, trace, 1'b0};
+      start_digits <= digits_after_first(tiny_lower);
       mul_y <= b_term[16:0];
     end
 
     // first root digits
     if (phase == DECIDE && !skip_sqrt) begin
       root <= 15'(first_root);
+      root_triple <= first_triple;
       remainder <= 17'(first_rem);
-      radicand <= det_aligned[23:0];
-      sqrt_left <= 3'((root_bits - 5'd4) >> 1);
-      start_partial <= first_partial(sqrt_lower);
-      start_digits <= digits_after_first(sqrt_lower);
+      radicand <= first_radicand;
+      sqrt_left <= first_steps;
+      start_partial <= lower_partial;
+      partial_less_trace <= 20'(lower_partial) - 20'(trace);
+      partial_less_double <= 20'(lower_partial) - {3'd0, trace, 1'b0};
+      start_digits <= lower_digits;
     end
 
     // root digits
     if (phase == SQRT) begin
       root <= {root[12:0], sqrt_digit};
+      root_triple <= root_triple_next;
       remainder <= 17'(sqrt_rem_next);
       radicand <= {radicand[19:0], 4'd0};
       sqrt_left <= sqrt_left - 3'd1;
@@ -521,7 +610,10 @@ module skr_steer (
     end
     digit_delayed <= digit;
     if (digit_delayed_valid) begin
-      w12 <= (w12_sum[42:40] != 3'd0) ? {2'b01, 40'd0} : {1'b0, w12_sum[40:0]};
+      w12 <= {1'b0, w12_sum[40:0]};
+      if (w12_sum[42:40] != 3'd0 || (gain_b_capped && digit_delayed != 2'd0)) begin
+        w12_saturated <= 1'b1;
+      end
     end
 
     // final passes
@@ -531,10 +623,11 @@ module skr_steer (
     end
     if (post_step == 3'd2) begin
       mul_y <= p11[24:8];
+      u22 <= 17'((25'h100_0000 - 25'(remainder) - p11) >> 8);
     end
     if (post_step == 3'd3) begin
       mul_y <= u22;
-      w12 <= b_negative ? -w12 : w12;
+      w12 <= b_negative ? -w12_final : w12_final;
     end
     if (post_step == 3'd4) begin
       c11 <= mul_result[31:16];
@@ -545,7 +638,7 @@ module skr_steer (
     end
   end
 
-  // WIDTH AND LATENCY CHECKS
+  // WIDTH, VALUE AND LATENCY CHECKS
 
   // Remainders stay below 2r + 1 and den, so the dropped upper bits are zero.
   root_rem_width: assert property (@(posedge clk)
@@ -554,6 +647,12 @@ module skr_steer (
     !rst_n || phase != DIV || div_rem_next[18:17] == 2'd0);
   first_rem_width: assert property (@(posedge clk)
     !rst_n || !(phase == DEN || (phase == DECIDE && skip_sqrt)) || den_rem[18:17] == 2'd0);
+  root_triple_value: assert property (@(posedge clk)
+    !rst_n || phase != SQRT || root_triple == 17'(root) * 17'd3 + 17'd1);
+  partial_difference: assert property (@(posedge clk)
+    !rst_n || !(phase == DEN || (phase == DECIDE && skip_sqrt))
+    || (partial_less_trace == 20'(start_partial) - 20'(trace)
+        && partial_less_double == 20'(start_partial) - {3'd0, trace, 1'b0}));
   result_in_time: assert property (@(posedge clk)
     !rst_n || start || count != 5'(LATENCY - 1) || (phase == POST && (post_step == 3'd0 || post_step == 3'd5)));
 

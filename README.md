@@ -118,6 +118,13 @@ from a report, a review finding or a failing test, and names it in its commit. C
   `skr_ftp.sv`). Reason: the floorplan report that the new solver does not fit the frozen outline at 54%
   (pending row `outline`; t15c and t15d needed 57 to 60% of the frozen core). Each change gives the same
   results: the solver bench, `scripts/ftp_equiv.sh` and the sign-off bench.
+- The steering unit's longest stages are shortened with no cycle or result changed (`skr_steer.sv`): the
+  determinant window and the start length come from nibble flags instead of a bit length and a shift,
+  the denominator step's differences and 3 root + 1 are kept in registers, the w12 saturation is a sticky
+  flag and u22 is registered one step earlier. Reason: the global route of t16c and t16e, whose worst
+  paths end in the steering units (`u_steer/div_x`, -97.2 and -73.3 ps after repair). Synthesized alone at
+  SS its worst stage goes from 778.5 to 665.0 ps, and `scripts/steer_equiv.sh` runs it beside the unit it
+  replaced.
 
 ## Use
 
