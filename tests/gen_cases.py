@@ -219,6 +219,23 @@ def case_frame_edges():
     # high partial product stuck at 1 in lane 3 changes 3 of its 128 pixels at four lanes and 2 at
     # five, where no other frame of the suite shows it at the output.
     case.frame(faint_pixels(8, 4, 71, 0.1), settings_for("steep", 8, 4), 1)
+
+    # fainter frame at full refine gain
+    # Frame 7 is 8x4 at 2% contrast with a steering floor of 1, so the determinants of the front end's steering
+    # unit fall between 2^8 and 2^16 and its root starts with one or two steps. Other frames reach these
+    # determinants only at zero refine gain, where the front end's result never reaches the output. A wrong step
+    # count here changes 13 of 128 pixels at four lanes and 17 at five.
+    case.frame(faint_pixels(8, 4, 72, 0.02), settings_for("steep", 8, 4), 1)
+
+    # vertical bars under a textured band
+    # Frame 8 repeats row 3 of a textured 12x8 frame down to the last row, so the lowest three rows of windows have
+    # no vertical gradient. The steering floor of 0 is raised to 1 and there is no refine gain, so g22 + 1 is lost in
+    # the normalizing shift and the determinant is zero in the refinement units as well. The quotient then starts
+    # from the trace alone, and a start remainder left from lane 0's previous job changes 24 of 384 pixels at four
+    # lanes and 15 at five.
+    bars = frame_pixels(12, 8, 62)
+    bars[4:] = [list(bars[3]) for _ in range(4)]
+    case.frame(bars, settings_for("zero", 12, 8), 1)
     return case
 
 
