@@ -23,29 +23,31 @@ the refinement's logic was too deep (runs/r14_path_diagnosis). The solver has si
 solves by scaled elimination on three two-product units, every operand from an operand register, a
 17-bit mantissa inside and a 44-cycle schedule (8702b82), then made smaller with no change of result
 (5a16d70, e1cf7cb). The flow now keeps the solver's arithmetic units, the steering units and the
-refinement apart in synthesis (3bc0d2f). In trials at the present commit's RTL and flow (runs/r16) the
-placed miss is -30.3 ps (t16e, against -290.3 ps in r15), inside the -47 ps gate before routing, and the
-global route of a sibling trial left -97.2 ps (t16c). The design no longer fits the frozen outline at 54%:
-the floorplan then builds a larger 4:1 core at 54% (t16e: 566.352 x 144.180 um, 9.2% over the die area
-goal), and the cells would fill 56.5% of the frozen core.
+refinement apart in synthesis (3bc0d2f), and the steering unit's longest stages are shortened (e63fa97).
+In a trial of that RTL and flow (t16f, runs/r16) the block meets setup at detailed placement (+3.0 ps,
+against -290.3 ps in r15). The global routes of the trials before it (t16c, t16e) lost about 25 to 70 ps
+more to the routed wires, ending in the steering unit that e63fa97 changes, so no routed figure of the
+present RTL exists yet. The design no longer fits the frozen outline at 54%: the floorplan then builds a
+larger 4:1 core at 54% (t16f: 568.296 x 144.180 um, 9.6% over the die area goal), and the cells would fill
+56.7% of the frozen core.
 
 ## Targets and results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| output rate (workload, 512-pixel rows) | at least 62.2 Mpixel/s | 66.28 Mpixel/s | sign-off bench, RTL of e1cf7cb with the cases of 861e9a6 |
+| output rate (workload, 512-pixel rows) | at least 62.2 Mpixel/s | 66.28 Mpixel/s | sign-off bench, d4c4b98 |
 | fit error against the double-precision fit (textured frame) | no worse than r14's solve (1 LSB, mean 0.113 LSB) | 1 LSB, 0.084 LSB | model, 8702b82 |
 | BIST cycles, all 10 macros | at most 4,000 | 2,566 on the final netlist | r15 own check, 139e11d |
 | BIST per-macro fail flag and first failing address | shown on the gate netlist | both injected faults found | r15 own check, 139e11d |
-| testbench runs | all pass | 16 of 16 (sign-off bench items); solver bench 1,700 systems | RTL of e1cf7cb, cases of 861e9a6; r15, 139e11d |
-| coverage (lines, branches), mutants | 90% each; 85% and 70% caught | 98.97%, 96.94%; 29 of 30, 20 of 20 | RTL of e1cf7cb, cases of 861e9a6 (r15: pass) |
+| testbench runs | all pass | 16 of 16 (sign-off bench items); solver bench 1,700 systems | d4c4b98; r15, 139e11d |
+| coverage (lines, branches), mutants | 90% each; 85% and 70% caught | 99.09%, 97.22%; 29 of 30, 20 of 20 | d4c4b98 (r15: pass) |
 | size (synthesized cells) | at most 460,000 (locked) | 226,350 without buffers and ties | r15, 139e11d |
-| placed setup WNS at SS | about -47 ps or better | -30.3 ps (TNS -0.11 ns); r15: -290.3 ps (TNS -564 ns) | t16e at 3bc0d2f's flow and e1cf7cb's RTL; r15, 139e11d |
+| placed setup WNS at SS | about -47 ps or better | +3.0 ps (no endpoint misses); r15: -290.3 ps (TNS -564 ns) | t16f, e63fa97; r15, 139e11d |
 | setup WNS / TNS at SS after the tree, after global route | 0 | new solver -24.8 ps / -0.07 ns, -97.2 ps / -4.1 ns; r15: -311.6 / -640 ns, -365.2 / -815 ns | t16c (every lane unit apart, b3b4851); r15, 139e11d |
 | setup WNS / TNS at SS, routed, after the ECO | 0 | -349.9 ps / -646 ns (flow's SDC) | r15, 139e11d |
 | hold WNS, worst of SS and FF, routed, after the ECO | 0 or better | +4.2 ps after 4 swaps (r14: +1.0) | r15, 139e11d |
 | sign-off timing, every mode and corner | no negative slack | setup -349.9 ps at SS (func, capture, bist), -7.0 ps at TT (4 endpoints); no hold or port miss | r15, 139e11d |
-| outline | 4:1 strip, 54% utilization, die at most 74,745 um2 | r15: 542.808 x 137.700 um die (74,744.7 um2), 53.2% at the final database; new solver: 56.5% of the frozen core at detailed placement, so the floorplan builds a 566.352 x 144.180 um die (81,656 um2) at 54% | r15, 139e11d; t16e |
+| outline | 4:1 strip, 54% utilization, die at most 74,745 um2 | r15: 542.808 x 137.700 um die (74,744.7 um2), 53.2% at the final database; new solver: 56.7% of the frozen core at detailed placement, so the floorplan builds a 568.296 x 144.180 um die (81,937 um2) at 54% | r15, 139e11d; t16f, e63fa97 |
 | global route overflow | none | 0 | r15, 139e11d |
 | detailed route | no violation | none (51 min 32 s at 12 threads, 35.5 GB peak) | r15, 139e11d |
 | DRC (rule deck) | no class beyond a stock block's | pass | r15, 139e11d |
@@ -76,14 +78,13 @@ the hold buffers from 17,394 to 3,718 and the final database from 55.1% to 53.2%
 Open, each with its figure in `signoff/pending`:
 
 - **Setup timing.** r15 misses setup at SS by 350 ps in the lanes. The new solver and the units-apart
-  synthesis take the placed miss to -30.3 ps (t16e), but the global route of t16c still left -97.2 ps
-  (109 endpoints), nearly all in the steering units' radix-4 quotient step (`u_steer/div_x`). The path
-  diagnosis of t16c finds every one of its worst 2,000 endpoints meeting without wires and a median loss of
-  138 ps to them, so the steering unit's stages are the next to shorten. No release run of the new solver
-  has been made yet, so the sign-off timing figures are still r15's.
-- **Outline and utilization.** The new solver's cells do not fit the frozen core at 54%: 56.5% at detailed
-  placement in t16e after three changes that cut the solver's area with no change of result (t16a: 59.6%).
-  The floorplan keeps the frozen outline only for a design that fits it, so the die grows to 81,656 um2
+  synthesis take the placed miss to -30.3 ps (t16e), whose global route left -74.1 ps (238 endpoints,
+  t16c: -97.2 ps), nearly all in the steering units' remainder register (`u_steer/div_x`). e63fa97
+  shortens the stages that write it, and t16f meets setup placed (+3.0 ps), but it has not been routed.
+  No release run of the new solver has been made yet, so the sign-off timing figures are still r15's.
+- **Outline and utilization.** The new solver's cells do not fit the frozen core at 54%: 56.7% at detailed
+  placement in t16f after three changes that cut the solver's area with no change of result (t16a: 59.6%).
+  The floorplan keeps the frozen outline only for a design that fits it, so the die grows to 81,937 um2
   against the 74,745 um2 goal, and the goal check will report it. The floorplan check in CI holds the
   54%. r15's final database was at 53.2%, under the 54 +- 0.5% that the own check asks.
 - **Clocks.** r15's clocks check fails only on clock-pin slew at TT: 80.8 ps against 60 ps at 5 of 29,097
@@ -91,7 +92,7 @@ Open, each with its figure in `signoff/pending`:
   and insertion pass (r12 missed them). IR drop passes: VSS 2.08%, VDD 1.20% (r15; r13's VSS was 2.57%).
 - **Narrow tables.** With a kernel table that gives weight to about three taps and regularization 1, a flat
   field is not reproduced by the new solve or by r14's (review finding R8).
-- **Mutants.** 29 of 30 are caught. Survivor 24, the redundant term of the frame flush condition, was
+- **Mutants.** 29 of 30 are caught (d4c4b98). Survivor 24, the redundant term of the frame flush condition, was
   found redundant in r03, but the check leaves it as a survivor rather than a proved equivalent.
 
 ## RTL freeze
