@@ -412,8 +412,8 @@ Every operand is fetched from the store or a result register into an operand reg
 no result reaches a unit's arithmetic in the cycle it appears. The pivot floor (256 on the scaled pivot) is
 applied in the output stage of the unit or converter that forms the pivot, and the determinant's floor (256 t_xx) in the
 reciprocal's first stage. A multiply is a two-product operation with one product. Synthesized alone by
-``scripts/unit_timing.py`` (SS, unplaced), the solver as built has 30,615 cells and 3,882 um2 against
-r14's 22,232 cells and 2,904 um2, and its worst stage is 718 ps against 913 ps. The two-product unit at 17
+``scripts/unit_timing.py`` (SS, unplaced), the solver as first built (8702b82) had 30,615 cells and 3,882 um2 against
+r14's 22,232 cells and 2,904 um2, and its worst stage was 718 ps against 913 ps. The two-product unit at 17
 bits with its single truncation takes 6,148 cells and 607 ps in its worst stage alone, 714 ps inside the
 solver. Its two products are now formed from radix-4 Booth rows, nine a product in place of 17 AND
 rows. The results are the same (``scripts/ftp_equiv.sh`` runs the unit beside the AND-array one), in 5,866
