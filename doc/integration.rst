@@ -8,6 +8,11 @@ last release run (the flow of commit 6ed9515), and r13 the run before it. The po
 registers are specified in "Huckaback-SKR interface", the test procedures in "Huckaback-SKR test" and the
 scan chains in "Huckaback-SKR scan chains".
 
+The outline will change with the next release. The redesigned solver and its synthesis do not fit the
+frozen core at 54%, so the flow builds a larger 4:1 strip: 568.296 x 144.180 um in trial t16f (commit
+e63fa97), against the 74,745 um2 that the outline was frozen at. The pin sides, layers and order stay as
+described below, and the hand-off LEF of the release run gives the exact size and pin positions.
+
 Clocks
 ------
 
