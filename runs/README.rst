@@ -27,13 +27,13 @@ t15a   timing-driven global placement       global placement    n/a       n/a   
 t15b   arithmetic units apart in synthesis  detailed placement  -304.4    -206        +4.3 ps   n/a       n/a   39,611 um2 cells
 r15    release run at 139e11d               sign-off command    -349.9    -646        +4.2 ps   0         0     53% of core
 t15c   new solver (8702b82), flow as is     detailed placement  -185.1    -388        +4.4 ps   n/a       n/a   57% of the frozen core
-t15d   new solver, units apart in synthesis detailed placement  -82.2     -15.3       +4.4 ps   n/a       n/a   60% of the frozen core
+t15d   new solver, units kept apart         detailed placement  -82.2     -15.3       +4.4 ps   n/a       n/a   60% of the frozen core
 t16a   frozen core, new scan bridges        detailed placement  -79.2     -6.6        +4.4 ps   n/a       n/a   60% of the frozen core
 t16b   three converters, Booth rows         detailed placement  -111.7    -12.1       +3.9 ps   n/a       n/a   58% of the frozen core
 t16c   every lane unit apart in synthesis   global route        -97.2     -4.1        +10.0 ps  0         n/a   53% of core
 t16d   refinement apart in synthesis        detailed placement  -3.3      -0.005      +4.2 ps   n/a       n/a   58% of the frozen core
 t16e   accumulators read in place           global route        -74.1     -2.5        +10.0 ps  0         n/a   53% of core
-t16f   steering unit's stages shortened     T16F_STAGE          T16F_WNS  T16F_TNS    T16F_H    T16F_OV   n/a   T16F_AREA
+t16f   steering unit's stages shortened     global route        -22.0     -0.08       +10.0 ps  0         n/a   53% of core
 =====  ===================================  ==================  ========  ==========  ========  ========  ====  ===============
 
 Placed figures before the tree use ideal clocks; from the tree on, clocks are propagated. r05's removal of
@@ -58,4 +58,5 @@ minutes in global placement. t15c and t15d grew the outline with their synthesiz
 column gives the same cells in the frozen core. r15's figures are taken as r14's (runs/r15_release_run).
 t16a to t16e are trials of the new solver's area and of the units-apart synthesis (runs/r16_placement_trials),
 at 4 threads to detailed placement; t16c's row is its global route after repair, and its detailed route was
-stopped, as was t16e's after its first iteration. T16F_NOTE
+stopped, as was t16e's after its first iteration. t16f's row is its global route after repair; its
+detailed route had not finished when the record was written.

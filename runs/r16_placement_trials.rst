@@ -24,17 +24,17 @@ What each trial ran
 Results
 -------
 
-==========================================  ===================  ===================  ===================  ===================  ===================
-detailed placement, SS, ideal clocks        t16a                 t16b                 t16c                 t16d                 t16e
-==========================================  ===================  ===================  ===================  ===================  ===================
-synthesized cells                           295,664              287,025              302,961              287,935              280,382
-synthesized area                            40,587 um2           39,565 um2           41,018 um2           39,735 um2           38,563 um2
-cell area after repair                      43,640 um2           42,647 um2           44,169 um2           42,823 um2           41,380 um2
-core                                        540.6 x 135.5 um     574.3 x 143.6 um     583.6 x 146.3 um     574.6 x 144.2 um     564.2 x 142.0 um
-the same cells in the frozen core           59.6%                58.2%                60.3%                58.4%                56.5%
-setup WNS / TNS                             -79.2 ps / -6.6 ns   -111.7 ps / -12.1 ns -28.1 ps / -0.08 ns  -3.3 ps / -0.005 ns  -30.3 ps / -0.11 ns
-hold WNS                                    +4.4 ps              +3.9 ps              +4.4 ps              +4.2 ps              +6.0 ps
-==========================================  ===================  ===================  ===================  ===================  ===================
+==========================================  ===================  ====================  ===================  ===================  ===================
+detailed placement, SS, ideal clocks        t16a                 t16b                  t16c                 t16d                 t16e
+==========================================  ===================  ====================  ===================  ===================  ===================
+synthesized cells                           295,664              287,025               302,961              287,935              280,382
+synthesized area                            40,587 um2           39,565 um2            41,018 um2           39,735 um2           38,563 um2
+cell area after repair                      43,640 um2           42,647 um2            44,169 um2           42,823 um2           41,380 um2
+core                                        540.6 x 135.5 um     574.3 x 143.6 um      583.6 x 146.3 um     574.6 x 144.2 um     564.2 x 142.0 um
+the same cells in the frozen core           59.6%                58.2%                 60.3%                58.4%                56.5%
+setup WNS / TNS                             -79.2 ps / -6.6 ns   -111.7 ps / -12.1 ns  -28.1 ps / -0.08 ns  -3.3 ps / -0.005 ns  -30.3 ps / -0.11 ns
+hold WNS                                    +4.4 ps              +3.9 ps               +4.4 ps              +4.2 ps              +6.0 ps
+==========================================  ===================  ====================  ===================  ===================  ===================
 
 The repair loop's own lines (``detail.log``, first and last row) show where the miss sits::
 
@@ -107,14 +107,14 @@ Routing
 t16c went on through the clock tree and global route at 8 threads, and its detailed route was stopped
 when t16e was ready to take its place:
 
-==========================================  ===================
+==========================================  =============================
 t16c (flow of b3b4851), SS                  setup WNS / TNS, hold
-==========================================  ===================
+==========================================  =============================
 detailed placement, ideal clocks            -28.1 ps / -0.08 ns, +4.4 ps
 after the tree and its hold repair          -24.8 ps / -0.07 ns, +10.0 ps
 global route before repair                  -138.0 ps / -18.3 ns, +3.8 ps
 global route after repair                   -97.2 ps / -4.1 ns, +10.0 ps
-==========================================  ===================
+==========================================  =============================
 
 The tree's hold repair inserted 1,023 buffers (r15: 3,718) and left the block at 53% of its core. Global
 route has no overflow (2,281,963 um of wire, 24.1% of the routing resource). The routed wires cost about
@@ -123,13 +123,13 @@ design short of closure.
 
 t16e, the RTL of e1cf7cb with the flow of 3bc0d2f, went on from its detailed placement at 10 threads:
 
-==========================================  ===================
+==========================================  ============================
 t16e, SS                                    setup WNS / TNS, hold
-==========================================  ===================
+==========================================  ============================
 detailed placement, ideal clocks            -30.3 ps / -0.11 ns, +6.0 ps
 after the tree and its hold repair          -50.6 ps / -0.45 ns, +9.9 ps
 global route after repair                   -74.1 ps / -2.5 ns, +10.0 ps
-==========================================  ===================
+==========================================  ============================
 
 The tree's hold repair inserted 604 buffers and global route's 205 more, and the tree left the block at
 53% of its core. Global route has no overflow (2,128,710 um of wire, 24.0% of the resource). Its repair
@@ -171,7 +171,27 @@ hold WNS                                    +6.0 ps              +4.1 ps
 ==========================================  ===================  ===================
 
 Its repair loop ends with no violation, at ``gen_lane\[2\].u_lane/u_solver.g_convert\[1\].convert/below``.
-T16F_ROUTE
+t16f went on through the clock tree and global route at 10 threads:
+
+==========================================  ====================  ====================
+SS, setup WNS / TNS, hold                   t16e                  t16f
+==========================================  ====================  ====================
+detailed placement, ideal clocks            -30.3 ps / -0.11 ns   +3.0 ps / 0
+                                            +6.0 ps               +4.1 ps
+after the tree and its hold repair          -50.6 ps / -0.45 ns   -23.0 ps / -0.29 ns
+                                            +9.9 ps               +10.0 ps
+global route before repair                  -127.7 ps / -18.7 ns  -108.3 ps / -16.4 ns
+global route after repair                   -74.1 ps / -2.5 ns    -22.0 ps / -0.08 ns
+                                            +10.0 ps              +10.0 ps
+endpoints missing after repair              238                   13
+hold buffers (tree, global route)           604, 205              411, 152
+==========================================  ====================  ====================
+
+Global route has no overflow (2,131,468 um of wire, 23.9% of the resource). The repair now ends at
+``gen_lane\[1\].u_lane/u_refine/u_steer/product\[37\]_reg/D``, still in a steering unit but in its
+multiplier sum, and 13 endpoints miss. This is the first trial of the new solver whose global route is
+within reach of the routed ECO stage. Its detailed route was started at 12 threads after this record was
+written and had not finished when the session's work was landed.
 
 Not run
 -------

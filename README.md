@@ -25,9 +25,9 @@ solves by scaled elimination on three two-product units, every operand from an o
 (5a16d70, e1cf7cb). The flow now keeps the solver's arithmetic units, the steering units and the
 refinement apart in synthesis (3bc0d2f), and the steering unit's longest stages are shortened (e63fa97).
 In a trial of that RTL and flow (t16f, runs/r16) the block meets setup at detailed placement (+3.0 ps,
-against -290.3 ps in r15). The global routes of the trials before it (t16c, t16e) lost about 25 to 70 ps
-more to the routed wires, ending in the steering unit that e63fa97 changes, so no routed figure of the
-present RTL exists yet. The design no longer fits the frozen outline at 54%: the floorplan then builds a
+against -290.3 ps in r15), and its global route leaves -22.0 ps at 13 endpoints after repair (r15:
+-365.2 ps), with hold at +10.0 ps and no overflow. No detailed route or sign-off run of this RTL has
+finished yet. The design no longer fits the frozen outline at 54%: the floorplan then builds a
 larger 4:1 core at 54% (t16f: 568.296 x 144.180 um, 9.6% over the die area goal), and the cells would fill
 56.7% of the frozen core.
 
@@ -43,7 +43,7 @@ larger 4:1 core at 54% (t16f: 568.296 x 144.180 um, 9.6% over the die area goal)
 | coverage (lines, branches), mutants | 90% each; 85% and 70% caught | 99.09%, 97.22%; 29 of 30, 20 of 20 | d4c4b98 (r15: pass) |
 | size (synthesized cells) | at most 460,000 (locked) | 226,350 without buffers and ties | r15, 139e11d |
 | placed setup WNS at SS | about -47 ps or better | +3.0 ps (no endpoint misses); r15: -290.3 ps (TNS -564 ns) | t16f, e63fa97; r15, 139e11d |
-| setup WNS / TNS at SS after the tree, after global route | 0 | new solver -24.8 ps / -0.07 ns, -97.2 ps / -4.1 ns; r15: -311.6 / -640 ns, -365.2 / -815 ns | t16c (every lane unit apart, b3b4851); r15, 139e11d |
+| setup WNS / TNS at SS after the tree, after global route | 0 | new solver -23.0 ps / -0.29 ns, -22.0 ps / -0.08 ns; r15: -311.6 / -640 ns, -365.2 / -815 ns | t16f, e63fa97; r15, 139e11d |
 | setup WNS / TNS at SS, routed, after the ECO | 0 | -349.9 ps / -646 ns (flow's SDC) | r15, 139e11d |
 | hold WNS, worst of SS and FF, routed, after the ECO | 0 or better | +4.2 ps after 4 swaps (r14: +1.0) | r15, 139e11d |
 | sign-off timing, every mode and corner | no negative slack | setup -349.9 ps at SS (func, capture, bist), -7.0 ps at TT (4 endpoints); no hold or port miss | r15, 139e11d |
@@ -80,8 +80,9 @@ Open, each with its figure in `signoff/pending`:
 - **Setup timing.** r15 misses setup at SS by 350 ps in the lanes. The new solver and the units-apart
   synthesis take the placed miss to -30.3 ps (t16e), whose global route left -74.1 ps (238 endpoints,
   t16c: -97.2 ps), nearly all in the steering units' remainder register (`u_steer/div_x`). e63fa97
-  shortens the stages that write it, and t16f meets setup placed (+3.0 ps), but it has not been routed.
-  No release run of the new solver has been made yet, so the sign-off timing figures are still r15's.
+  shortens the stages that write it: t16f meets setup placed (+3.0 ps) and leaves -22.0 ps at 13
+  endpoints after global route. No release run of the new solver has been made yet, so the sign-off
+  timing figures are still r15's.
 - **Outline and utilization.** The new solver's cells do not fit the frozen core at 54%: 56.7% at detailed
   placement in t16f after three changes that cut the solver's area with no change of result (t16a: 59.6%).
   The floorplan keeps the frozen outline only for a design that fits it, so the die grows to 81,937 um2
