@@ -151,8 +151,9 @@ netlists, SPEF, Liberty models at SS and FF, resolved SDC of every mode) and rea
 database it took 43 minutes at 2 threads. `make test-description` writes `doc/scan_chains.rst` from the
 final database, and `make unit-picture` the unit-coloured picture. Other targets: `make cases` (regenerates
 the test cases from the reference model), `scripts/solver_bench.sh` (the solver's own testbench), the flow
-stages by name (`make synth` to `make gds`), `make picture` and `scripts/ftp_equiv.sh` (the Booth
-two-product unit against the AND-array one it replaced).
+stages by name (`make synth` to `make gds`), `make picture`, `scripts/ftp_equiv.sh` (the Booth
+two-product unit against the AND-array one it replaced) and `scripts/steer_equiv.sh` (the steering unit
+against the one before e63fa97).
 
 Four frames of the cases aim at mutants that the others missed. Frame R5 of the registers case leaves
 lane 1's narrow kernel a single weighted tap, so M(2,2) falls below 256 where no floor may act. Frame 6 of
