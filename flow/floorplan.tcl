@@ -94,10 +94,12 @@ if {[llength $line_buffers] != 6} { error "found [llength $line_buffers] line bu
 #
 # The design's area counts cells at their scan size, plus an allowance for
 # taps, hold and repair buffers and the clock tree, plus the SRAMs. The
-# allowance is what r08 measured after the tree: 35,490 um2 of cells and taps
-# from 33,302 um2 of scan-sized cells (1.066), plus a little for routing repair.
+# allowance is what t16f measured after global route: 38,924 um2 of cells
+# and taps from 37,283 um2 of scan-sized cells (1.044), plus a little for the
+# routed ECO. r08's 1.066 came with 17,000 hold buffers that the tree's hold
+# repair no longer adds.
 set utilization 0.54
-set growth 1.07
+set growth 1.045
 set cell_area 0.0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { set cell_area [expr {$cell_area + [placed_area [$inst getMaster]]}] }
