@@ -190,8 +190,17 @@ hold buffers (tree, global route)           604, 205              411, 152
 Global route has no overflow (2,131,468 um of wire, 23.9% of the resource). The repair now ends at
 ``gen_lane\[1\].u_lane/u_refine/u_steer/product\[37\]_reg/D``, still in a steering unit but in its
 multiplier sum, and 13 endpoints miss. This is the first trial of the new solver whose global route is
-within reach of the routed ECO stage. Its detailed route was started at 12 threads after this record was
-written and had not finished when the session's work was landed.
+within reach of the routed ECO stage. Its detailed route was started at 12 threads and stopped in its
+track assignment, because it could not finish before the session's work was landed.
+
+The project's own checks ran on t16f's global-route database (``make -k own-checks``, which is written for
+the final database): the scan shift through all 20 chains (28,073 flops, 1,661 shift cycles), the
+four-state reset simulation, the SLVT share (22.80%) and the port-register clock report (core_clk +23.1
+ps from the mean against 47.2 ps) pass, and each bad input fails as it must. Utilization reads 52.8%
+against 54 +- 0.5%, with every region within ten points. The floorplan's growth allowance was r08's
+1.066, which carried some 17,000 hold buffers, while t16f grew by 1.044 from its scan-sized cells to
+global route (38,924 um2 from 37,283 um2), so 4f910f1 sizes the core with 1.045. The BIST gate
+simulation had not finished at landing.
 
 Not run
 -------
