@@ -28,7 +28,7 @@ In a trial of that RTL and flow (t16f, runs/r16) the block meets setup at detail
 against -290.3 ps in r15), and its global route leaves -22.0 ps at 13 endpoints after repair (r15:
 -365.2 ps), with hold at +10.0 ps and no overflow. No detailed route or sign-off run of this RTL has
 finished yet. The design no longer fits the frozen outline at 54%: the floorplan then builds a
-larger 4:1 core at 54% (t16f: 568.296 x 144.180 um, 9.6% over the die area goal), and the cells would fill
+larger 4:1 core at 54% (562.464 x 142.560 um in CI on 4f910f1, 7.3% over the die area goal), and the cells would fill
 56.7% of the frozen core.
 
 ## Targets and results
@@ -47,7 +47,7 @@ larger 4:1 core at 54% (t16f: 568.296 x 144.180 um, 9.6% over the die area goal)
 | setup WNS / TNS at SS, routed, after the ECO | 0 | -349.9 ps / -646 ns (flow's SDC) | r15, 139e11d |
 | hold WNS, worst of SS and FF, routed, after the ECO | 0 or better | +4.2 ps after 4 swaps (r14: +1.0) | r15, 139e11d |
 | sign-off timing, every mode and corner | no negative slack | setup -349.9 ps at SS (func, capture, bist), -7.0 ps at TT (4 endpoints); no hold or port miss | r15, 139e11d |
-| outline | 4:1 strip, 54% utilization, die at most 74,745 um2 | r15: 542.808 x 137.700 um die (74,744.7 um2), 53.2% at the final database; new solver: 56.7% of the frozen core at detailed placement, so the floorplan builds a 568.296 x 144.180 um die (81,937 um2) at 54% | r15, 139e11d; t16f, e63fa97 |
+| outline | 4:1 strip, 54% utilization, die at most 74,745 um2 | r15: 542.808 x 137.700 um die (74,744.7 um2), 53.2% at the final database; new solver: 56.7% of the frozen core at detailed placement (t16f), so the floorplan builds a 562.464 x 142.560 um die (80,185 um2) at 54% | r15, 139e11d; t16f; CI on 4f910f1 |
 | global route overflow | none | 0 | r15, 139e11d |
 | detailed route | no violation | none (51 min 32 s at 12 threads, 35.5 GB peak) | r15, 139e11d |
 | DRC (rule deck) | no class beyond a stock block's | pass | r15, 139e11d |
@@ -60,7 +60,7 @@ larger 4:1 core at 54% (t16f: 568.296 x 144.180 um, 9.6% over the die area goal)
 | no control output unknown after reset (four-state) | pass | pass on the final netlist | r15 own check, 139e11d |
 | SLVT share | at most 35% | 20.36% of standard cells | r15 own check, 139e11d |
 | clock-domain crossings | every crossing listed and its scheme met | pass, 17 of 17 | r15, 139e11d |
-| CI (`.ci/run`, empty HOME) | about 20 minutes | 22.2 min (23.9 on 8702b82; r14: 32.7 min at the default 8 jobs) | 33ee2ce, beside r15's sign-off |
+| CI (`.ci/run`, empty HOME) | about 20 minutes | 26.5 min on 4f910f1 beside other runs, 21.6 min on d4c4b98 (r14: 32.7 min) | 4f910f1, d4c4b98 |
 
 r15's figures are those of its record (runs/r15_release_run.rst); the rows that name no run of the
 sign-off command come from the flow's logs and the own checks in that run. The new solver's rows come from
@@ -85,8 +85,8 @@ Open, each with its figure in `signoff/pending`:
   timing figures are still r15's.
 - **Outline and utilization.** The new solver's cells do not fit the frozen core at 54%: 56.7% at detailed
   placement in t16f after three changes that cut the solver's area with no change of result (t16a: 59.6%).
-  The floorplan keeps the frozen outline only for a design that fits it, so the die grows to 81,937 um2
-  against the 74,745 um2 goal, and the goal check will report it. The floorplan check in CI holds the
+  The floorplan keeps the frozen outline only for a design that fits it, so the die grows to 80,185 um2
+  (CI on 4f910f1) against the 74,745 um2 goal, and the goal check will report it. The floorplan check in CI holds the
   54%. r15's final database was at 53.2%, under the 54 +- 0.5% that the own check asks.
 - **Clocks.** r15's clocks check fails only on clock-pin slew at TT: 80.8 ps against 60 ps at 5 of 29,097
   pins, behind r14's solver (`u_solver.fms_acc_fetched`), which the new solver replaces. Port-register skew
