@@ -8,12 +8,12 @@ SIGNOFF_JOBS ?= $(JOBS)
 SIGNOFF_ARGS ?=
 FLOW_MAKE := $(MAKE) -f flow/Makefile THREADS=$(JOBS)
 
-.PHONY: test layout-ci lock function cases synth floorplan place stitch detail cts groute droute final gds handoff flow-ci early clean picture own-checks scan-shift xprop vt-share signoff bump-sources
+.PHONY: test layout-ci lock function assert-bench cases synth floorplan place stitch detail cts groute droute final gds handoff flow-ci early clean picture own-checks scan-shift xprop vt-share signoff bump-sources
 
 # CI
-# The lock first. Then the function checks run beside the flow through global
-# placement, whose checks and early sign-off follow it in one recipe. Each
-# job's output is printed when it ends.
+# The lock first. Then the function checks, and the bench with assertions on,
+# run beside the flow through global placement, whose checks and early
+# sign-off follow it in one recipe. Each job's output is printed when it ends.
 test: lock
 	$(MAKE) -j2 -Orecurse function layout-ci
 
@@ -26,6 +26,12 @@ lock:
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(SIGNOFF_OUT)/function
+	scripts/assert_bench.sh --jobs 4
+
+# The sign-off bench built with the RTL's assertions on, after its two bad
+# inputs fire the solver's HOLD assertion (design review M1 and M2).
+assert-bench:
+	scripts/assert_bench.sh --jobs 4
 
 flow-ci:
 	$(FLOW_MAKE) ci

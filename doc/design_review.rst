@@ -300,8 +300,12 @@ this section's own.
      - A scratch build of the sign-off testbench with ``--assert``: 11 of 11 runs pass with no ``HOLD``
        error at LANES = 4 and at LANES = 5, and 33 more runs at other seeds and starts. A control in
        which m10 is cleared one stage early fires ``HOLD converter 2 position 5``, and the sign-off bench
-       catches it by value too (workload, frame_edges and reset_core fail on pixels). Open, the script is
-       not written.
+       catches it by value too (workload, frame_edges and reset_core fail on pixels).
+       ``scripts/assert_bench.sh``, run by ``make test``, builds the sign-off testbench with
+       ``--assert`` at LANES = 4 and runs its 11 runs from random register starts; that control is its
+       first bad input (``tests/cases/lane_moments_early_clear_bad.sed``). On the tree of 8064ddc: 11 of
+       11 pass with no assertion message, and the control fires ``HOLD converter 2 position 5``. Closed;
+       LANES = 5 is not in the script.
    * - M2
      - The hold of 3 positions is a constant in ``scripts/solver_schedule.py``. It follows from the
        lane's start at slot cycle 3, the first tap at cycle 0 and the eight weight stages, which the
@@ -312,7 +316,11 @@ this section's own.
      - Derive the hold in the generator from the lane's start cycle and weight stage count, and fail
        when they disagree; or run M1's script in ``make test``.
      - A control with the read-data register made a pass-through fails 9 of 11 assertion runs at exactly
-       those reads, and the sign-off bench catches it by value (workload output 000000). Open.
+       those reads, and the sign-off bench catches it by value (workload output 000000). The second
+       fix is taken: M1's script runs in ``make test`` with this control as its second bad input
+       (``tests/cases/lane_weight_passthrough_bad.sed``), which fires ``HOLD converter 2 position 5``
+       in the workload run. Closed for the whole design; the generator still takes the hold as a
+       constant, so the solver bench alone would not see such a change.
 
 These cases were shown safe from the RTL: an empty tap carries weight 0 and no first-tap flag, so empty
 slots change nothing; the lane's clock gate changes state only at a slot start, so no read spans a

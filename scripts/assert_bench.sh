@@ -1,0 +1,145 @@
+#!/usr/bin/env bash
+# The top-level testbench built with the RTL's assertions on (design review
+# M1 and M2). The sign-off bench builds the same files without --assert, so
+# the solver's HOLD assertion, which guards the converters' in-place reads of
+# the moment accumulators against the lane's timing, would otherwise run in no
+# build of the whole design. Every run of design.json's bench must print BENCH
+# PASS with no assertion message. Two bad inputs run first and must fire the
+# HOLD assertion: m10 cleared one stage early (tests/cases/
+# lane_moments_early_clear_bad.sed) and the table read-data register taken out
+# of the weight path (tests/cases/lane_weight_passthrough_bad.sed).
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=$root/build/assert_bench
+jobs=4
+seed=1
+
+usage() {
+  echo "usage: $0 [--build DIR] [--jobs N] [--seed N]" >&2
+  exit 2
+}
+
+while [ $# -gt 0 ]; do
+  case $1 in
+    --build) build=${2:?}; shift 2 ;;
+    --jobs) jobs=${2:?}; shift 2 ;;
+    --seed) seed=${2:?}; shift 2 ;;
+    *) usage ;;
+  esac
+done
+
+fail() {
+  echo "assert-bench: FAIL $*"
+  exit 1
+}
+
+for tool in verilator python3 sed timeout xargs; do
+  command -v $tool > /dev/null || fail "$tool not found"
+done
+mkdir -p "$build" && build=$(cd "$build" && pwd) || fail "cannot make $build"
+cd "$root" || fail "no repository at $root"
+rm -rf "$build"/* || fail "cannot empty $build"
+
+# FILES AND RUNS
+# Taken from design.json, so the build follows the sign-off bench's.
+python3 - "$build" <<'EOF' || fail "design.json unreadable ($build/design.log)"
+import json, sys
+build = sys.argv[1]
+with open("design.json") as f:
+    d = json.load(f)
+bench = d["bench"]
+files = list(d["files"])
+if not files or not bench["files"] or not bench["plusargs"]:
+    raise SystemExit("design.json: empty file or run list")
+with open(build + "/rtl.list", "w") as f:
+    f.write("\n".join(files) + "\n")
+with open(build + "/bench.list", "w") as f:
+    f.write("\n".join(bench["files"]) + "\n")
+with open(build + "/runs.list", "w") as f:
+    f.write("\n".join(bench["plusargs"]) + "\n")
+with open(build + "/top", "w") as f:
+    f.write(bench["top"] + "\n")
+EOF
+top=$(cat "$build/top")
+nruns=$(wc -l < "$build/runs.list")
+[ "$nruns" -gt 0 ] || fail "no runs in design.json"
+while read -r f; do
+  [ -f "$f" ] || fail "design.json names $f, which does not exist"
+done < <(cat "$build/rtl.list" "$build/bench.list")
+
+# BUILDS
+# One build of the design as it is and one of each bad input, side by side.
+# name, sed script, RTL file it edits
+variants="good - -
+early_clear tests/cases/lane_moments_early_clear_bad.sed rtl/skr_lane_moments.sv
+passthrough tests/cases/lane_weight_passthrough_bad.sed rtl/skr_lane_weight.sv"
+
+build_variant() {
+  local name=$1 script=$2 target=$3
+  local dir=$build/$name
+  mkdir -p "$dir/rtl"
+  local list=()
+  while read -r f; do
+    if [ "$f" = "$target" ]; then
+      sed -f "$script" "$f" > "$dir/rtl/$(basename "$f")" || return 1
+      cmp -s "$f" "$dir/rtl/$(basename "$f")" && { echo "$script changed nothing in $f" > "$dir/build.log"; return 1; }
+      list+=("$dir/rtl/$(basename "$f")")
+    else
+      list+=("$f")
+    fi
+  done < "$build/rtl.list"
+  local benchfiles=()
+  while read -r f; do benchfiles+=("$f"); done < "$build/bench.list"
+  verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module "$top" --x-initial unique --x-assign unique -Itb -Irtl \
+    tb/fakeram7_256x32.sv tb/icg_model.sv "${list[@]}" "${benchfiles[@]}" \
+    --Mdir "$dir/obj" -o bench -j 2 --build-jobs 2 > "$dir/build.log" 2>&1
+}
+
+pids=()
+while read -r name script target; do
+  build_variant "$name" "$script" "$target" &
+  pids+=("$!:$name")
+done <<< "$variants"
+for p in "${pids[@]}"; do
+  wait "${p%%:*}" || fail "verilator build of ${p#*:} failed ($build/${p#*:}/build.log)"
+done
+for name in good early_clear passthrough; do
+  [ -x "$build/$name/obj/bench" ] || fail "no bench binary for $name"
+done
+
+run() {
+  local name=$1 plusarg=$2
+  local log=$build/$name/run.${plusarg#+test=}.log
+  timeout 900 prlimit --fsize=50000000 --core=0 --stack=1000000000 "$build/$name/obj/bench" \
+    +verilator+seed+"$seed" +verilator+rand+reset+2 "$plusarg" +period_ns=0.943 > "$log" 2>&1
+  echo $? > "$log.rc"
+}
+export -f run
+export build seed
+
+# BAD INPUTS
+# Each must fire the HOLD assertion in the workload run.
+run early_clear +test=workload
+grep -q "HOLD converter" "$build/early_clear/run.workload.log" \
+  || fail "m10 cleared one stage early fired no HOLD assertion ($build/early_clear/run.workload.log)"
+run passthrough +test=workload
+grep -q "HOLD converter" "$build/passthrough/run.workload.log" \
+  || fail "the weight path without its read-data register fired no HOLD assertion ($build/passthrough/run.workload.log)"
+echo "assert-bench: bad inputs fire: $(grep -m1 -o 'HOLD converter [0-9]* position [0-9]*' "$build/early_clear/run.workload.log") (early clear), $(grep -m1 -o 'HOLD converter [0-9]* position [0-9]*' "$build/passthrough/run.workload.log") (read-data pass-through)"
+
+# RUNS
+xargs -P "$jobs" -I{} bash -c 'run good "$1"' _ {} < "$build/runs.list"
+failed=0
+while read -r plusarg; do
+  log=$build/good/run.${plusarg#+test=}.log
+  rc=$(cat "$log.rc" 2>/dev/null || echo none)
+  if [ "$rc" != 0 ] || ! grep -q "^BENCH PASS" "$log" || grep -Eq "HOLD|Assertion|%Error|%Warning" "$log"; then
+    echo "assert-bench: $plusarg failed (exit $rc, $log)"
+    grep -E -m3 "HOLD|Assertion|%Error|BENCH FAIL" "$log"
+    failed=$((failed + 1))
+  fi
+done < "$build/runs.list"
+[ "$failed" = 0 ] || fail "$failed of $nruns runs"
+echo "assert-bench: PASS, $nruns of $nruns runs with assertions on, no assertion fired"

@@ -134,8 +134,9 @@ The test command, which CI runs:
 
     make test
 
-It checks the lock, then runs `signoff run --only lock,design,bench,coverage,mutants` beside the flow through
-global placement and scan stitching with the floorplan and scan check (shown failing on a bad floorplan),
+It checks the lock, then runs `signoff run --only lock,design,bench,coverage,mutants` and
+`scripts/assert_bench.sh` (the sign-off testbench built with the RTL's assertions on, after two bad inputs
+fire the solver's HOLD assertion; design review M1 and M2) beside the flow through global placement and scan stitching with the floorplan and scan check (shown failing on a bad floorplan),
 and runs `signoff run --early` on the stitched database.
 
     make signoff
