@@ -236,6 +236,14 @@ def case_frame_edges():
     bars = frame_pixels(12, 8, 62)
     bars[4:] = [list(bars[3]) for _ in range(4)]
     case.frame(bars, settings_for("zero", 12, 8), 1)
+
+    # one-code pattern on a flat frame
+    # Frame 9 is 8x4 at 2048 with one code added at every pixel of odd row and odd column and along both diagonals.
+    # G11 + G22 is at most 5 and the steering floor of 0 is raised to 1, so a + c stays below 8 in every window and
+    # both the front end and the lanes take the steering unit's tiny-trace path, with roots 0 to 3. A tiny root one
+    # step high changes 13 of 128 pixels at four lanes and 12 at five.
+    pattern = [[2048 + (x & y & 1) + int(x == y) + int(x + y == 7) for x in range(8)] for y in range(4)]
+    case.frame(pattern, settings_for("zero", 8, 4), 1)
     return case
 
 

@@ -156,14 +156,16 @@ stages by name (`make synth` to `make gds`), `make picture`, `scripts/ftp_equiv.
 two-product unit against the AND-array one it replaced) and `scripts/steer_equiv.sh` (the steering unit
 against the one before e63fa97).
 
-Four frames of the cases aim at mutants that the others missed. Frame R5 of the registers case leaves
-lane 1's narrow kernel a single weighted tap, so M(2,2) falls below 256 where no floor may act. Frame 6 of
-frame_edges is faint (10% contrast) at full refine and steering gain, so one wrong bit of the
-refinement's partial product reaches lane 3's pixels instead of rounding away. Frame 7 (2% contrast) puts
-the front end's determinants between 2^8 and 2^16, where the steering unit's root starts with one or two
-steps, and frame 8 repeats one row down to the bottom of a textured frame, which gives lane 0's
-refinement zero determinants. No frame yet reaches the steering unit's tiny-trace path
-(`skr_steer.sv`, the tiny-root assignments), which coverage lists as uncovered.
+Five frames of the cases aim at mutants that the others missed or at paths that they never reach. Frame
+R5 of the registers case leaves lane 1's narrow kernel a single weighted tap, so M(2,2) falls below 256
+where no floor may act. Frame 6 of frame_edges is faint (10% contrast) at full refine and steering gain,
+so one wrong bit of the refinement's partial product reaches lane 3's pixels instead of rounding away.
+Frame 7 (2% contrast) puts the front end's determinants between 2^8 and 2^16, where the steering unit's
+root starts with one or two steps, and frame 8 repeats one row down to the bottom of a textured frame,
+which gives lane 0's refinement zero determinants. Frame 9 adds one code to a flat frame at every pixel
+of odd row and column and along both diagonals. The steering floor of 0 is raised to 1, so a + c stays
+below 8 in every window and the front end and every lane take the steering unit's tiny-trace path, with
+tiny roots of 0 to 3.
 
 Release 1.0 waits for a release run of the new solver; its hand-off views, run record and `signoff run
 --release` verdict will be named here.
