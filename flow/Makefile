@@ -119,8 +119,8 @@ $(BUILD_DIR)/droute.odb: $(BUILD_DIR)/droute.stamp
 
 # ECO ON THE ROUTED DATABASE
 # The routed wires are extracted in a session of their own, then the last
-# hold misses are repaired by threshold-voltage swaps, which move no cell and
-# touch no wire, and the result is timed again in a session of its own.
+# setup and hold misses are repaired by threshold-voltage swaps, which move no
+# cell and touch no wire, and the result is timed again in a session of its own.
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/droute.odb $(FLOW)/extract.tcl $(FLOW)/eco.tcl $(FLOW)/vt_swap.tcl $(FLOW)/eco_report.tcl $(SETUP) $(FLOW_SDC) FORCE
 	$(call stamp,)
 

@@ -11,20 +11,21 @@ read_spef -corner ff $build/droute.spef
 report_timing_summary routed
 
 # REPAIR
-# The last hold misses are repaired by threshold-voltage swaps only, which
-# leave every cell where it is and every wire as it was. Repair by new hold
-# buffers would need a new detailed route: a detailed_route call on a routed
-# block starts again at iteration 0 over the whole block (seen on the
-# platform's example design), and r09's detailed route of this block took
-# 2 h 20 min at 8 threads, so that is not a last step. Setup misses are left
-# alone here: they lie in the RTL, and a routed database gives the resizer
-# too little room to close them.
+# The last setup and hold misses are repaired by threshold-voltage swaps
+# only, which leave every cell where it is and every wire as it was. Repair
+# by resizing or new buffers would need a new detailed route: a
+# detailed_route call on a routed block starts again at iteration 0 over the
+# whole block (seen on the platform's example design), and r09's detailed
+# route of this block took 2 h 20 min at 8 threads, so that is not a last
+# step. Setup goes first, to 2 ps above zero, because its swaps take hold
+# margin that the hold pass then restores where setup allows.
 source $::env(FLOW)/vt_swap.tcl
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-hold_vt_swap 5 20 4 $build/eco_swaps.rpt
+setup_vt_swap 2 5 8 $build/eco_setup_swaps.rpt
+hold_vt_swap 5 2 4 $build/eco_swaps.rpt
 
 # Every cell stands where it stood, and a changed master is the same cell in
 # another flavour, with the same outline and pins: otherwise the stage fails,

@@ -46,6 +46,18 @@ proc vt_is_sequential {master} {
   return [regexp {^(DFF|SDF|DHL|DLL|ICG|fakeram)} $master]
 }
 
+# Worst slack of a kind (max or min) from an enumerated path. worst_slack
+# itself was seen to go stale after replace_cell on a routed database with
+# SPEF: after one swap and its undo it read -635.3 ps while every path
+# enumerated, and the clock's minimum period, still gave -349.9 ps.
+proc vt_worst {kind} {
+  set worst 1e30
+  foreach pe [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack] {
+    set worst [expr {min($worst, [sta::time_sta_ui [$pe slack]])}]
+  }
+  return $worst
+}
+
 # HOLD
 # Each pass takes every endpoint whose hold slack (worst of the loaded
 # corners) is under the margin, and on its path swaps the one data cell with
@@ -88,7 +100,7 @@ proc hold_vt_swap {margin setup_floor max_passes report} {
     set touched [dict create]
     set swaps 0
     set pass_swaps {}
-    set wns_before [worst_slack -min]
+    set wns_before [vt_worst min]
     foreach record $records {
       lassign $record endpoint hold drivers
       set best ""
@@ -139,10 +151,10 @@ proc hold_vt_swap {margin setup_floor max_passes report} {
     }
     # A pass that leaves the worst hold slack below where it began is undone
     # as a whole, and repair stops there.
-    set wns_after [worst_slack -min]
+    set wns_after [vt_worst min]
     if {$swaps && $wns_after < $wns_before && $wns_after < $margin} {
       foreach swap [lreverse $pass_swaps] { replace_cell {*}$swap }
-      puts $out "# pass $pass undone: worst hold slack [format %.1f $wns_before] -> [format %.1f $wns_after] ps, now [format %.1f [worst_slack -min]] ps"
+      puts $out "# pass $pass undone: worst hold slack [format %.1f $wns_before] -> [format %.1f $wns_after] ps, now [format %.1f [vt_worst min]] ps"
       puts "hold_vt_swap: pass $pass undone (worst hold [format %.1f $wns_before] -> [format %.1f $wns_after] ps)"
       break
     }
@@ -158,5 +170,97 @@ proc hold_vt_swap {margin setup_floor max_passes report} {
   }
   close $out
   puts "hold_vt_swap: $total cells swapped, $undone undone, [llength $left] endpoints still under $margin ps"
+  return [llength $left]
+}
+
+proc vt_faster {name} {
+  if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster]} { return $faster }
+  if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} { return $faster }
+  return ""
+}
+
+# SETUP
+# Each pass takes every endpoint whose setup slack is under the margin and
+# swaps each data cell of its worst path, launch register included, to the
+# next faster flavour. A swap that takes the hold slack at the cell's output
+# below hold_floor (or below where it was, if it was already lower) is undone
+# at once. A pass that leaves the worst setup slack lower, or the worst hold
+# slack under hold_floor and lower, is undone as a whole and repair stops.
+proc setup_vt_swap {margin hold_floor max_passes report} {
+  set out [open $report w]
+  puts $out "# Setup repair by threshold-voltage swap: margin $margin ps, hold floor $hold_floor ps"
+  puts $out "# pass instance from to hold_slack_after setup_endpoint setup_slack"
+  set total 0
+  set undone 0
+  for {set pass 1} {$pass <= $max_passes} {incr pass} {
+    set ends [find_timing_paths -path_delay max -slack_max $margin \
+      -group_path_count 100000 -endpoint_path_count 1]
+    puts "setup_vt_swap: pass $pass, [llength $ends] endpoints under $margin ps"
+    if {[llength $ends] == 0} break
+    set records {}
+    foreach pe $ends {
+      set path [$pe path]
+      set pins [$path pins]
+      set endpoint [get_full_name [$path pin]]
+      if {[get_full_name [lindex $pins 0]] eq $endpoint} { set pins [lreverse $pins] }
+      set drivers {}
+      foreach pin [lrange $pins 0 end-1] {
+        if {[$pin is_top_level_port] || ![$pin is_driver]} continue
+        set iname [get_full_name [$pin instance]]
+        set master [get_property [get_cells $iname] ref_name]
+        if {[vt_is_sequential $master]} { set drivers {} }
+        lappend drivers [list [get_full_name $pin] $iname $master]
+      }
+      lappend records [list $endpoint [sta::time_sta_ui [$pe slack]] $drivers]
+    }
+    set touched [dict create]
+    set swaps 0
+    set pass_swaps {}
+    set wns_before [vt_worst max]
+    set hold_before [vt_worst min]
+    foreach record $records {
+      lassign $record endpoint setup drivers
+      foreach driver $drivers {
+        lassign $driver pname iname from
+        if {[dict exists $touched $iname]} continue
+        if {[regexp {^(ICG|fakeram|DLL|DHL)} $from]} continue
+        set to [vt_faster $from]
+        if {$to eq "" || ![vt_same_footprint $from $to]} continue
+        dict set touched $iname 1
+        set hold [get_property [get_pins $pname] slack_min]
+        set floor [expr {$hold eq "" ? $hold_floor : min($hold, $hold_floor)}]
+        replace_cell $iname $to
+        set after [get_property [get_pins $pname] slack_min]
+        if {$after ne "" && $after < $floor} {
+          replace_cell $iname $from
+          incr undone
+          puts $out "$pass $iname $from $to [format %.1f $after] $endpoint [format %.1f $setup] undone"
+          continue
+        }
+        incr swaps
+        lappend pass_swaps [list $iname $from]
+        puts $out "$pass $iname $from $to [expr {$after eq "" ? "-" : [format %.1f $after]}] $endpoint [format %.1f $setup]"
+      }
+    }
+    set wns_after [vt_worst max]
+    set hold_after [vt_worst min]
+    if {$swaps && ($wns_after < $wns_before || ($hold_after < $hold_before && $hold_after < $hold_floor))} {
+      foreach swap [lreverse $pass_swaps] { replace_cell {*}$swap }
+      puts $out "# pass $pass undone: worst setup [format %.1f $wns_before] -> [format %.1f $wns_after] ps, worst hold [format %.1f $hold_before] -> [format %.1f $hold_after] ps"
+      puts "setup_vt_swap: pass $pass undone (worst setup [format %.1f $wns_before] -> [format %.1f $wns_after] ps, worst hold [format %.1f $hold_before] -> [format %.1f $hold_after] ps)"
+      break
+    }
+    incr total $swaps
+    puts "setup_vt_swap: pass $pass swapped $swaps cells, worst setup [format %.1f $wns_before] -> [format %.1f $wns_after] ps"
+    if {$swaps == 0} break
+  }
+  set left [find_timing_paths -path_delay max -slack_max $margin \
+    -group_path_count 100000 -endpoint_path_count 1]
+  puts $out "# swapped $total, undone $undone, endpoints still under $margin ps: [llength $left]"
+  foreach pe $left {
+    puts $out "# left [get_full_name [[$pe path] pin]] [format %.1f [sta::time_sta_ui [$pe slack]]]"
+  }
+  close $out
+  puts "setup_vt_swap: $total cells swapped, $undone undone, [llength $left] endpoints still under $margin ps"
   return [llength $left]
 }
