@@ -127,6 +127,14 @@ from a report, a review finding or a failing test, and names it in its commit. C
   paths end in the steering units (`u_steer/div_x`, -97.2 and -73.3 ps after repair). Synthesized alone at
   SS its worst stage goes from 778.5 to 665.0 ps, and `scripts/steer_equiv.sh` runs it beside the unit it
   replaced.
+- Each lane's clock gate takes its reset term from a flop in the lane, loaded from the reset synchronizer's
+  first stage (`skr_lane.sv`, `skr_reset_sync.sv`, `huckaback_skr.sv`), so the gate opens from the second
+  cycle of a reset instead of the first and closes at the same edge as before. Reason: r17's ECO report,
+  whose only setup miss after the ECO stage was the clock-gating check of lane 0's gate, fed by the
+  synchronized reset across the strip (-8.1 ps at SS, every cell on the path already SLVT). This change
+  comes after release 1.0. On its tree the sign-off bench passes 11 of 11 runs, coverage passes, mutants
+  catch 29 of 30 and `scripts/assert_bench.sh` passes; it has not been synthesized into a layout, so the
+  crossings, structure and equivalence checks have not run on it.
 
 ## Use
 
