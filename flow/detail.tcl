@@ -141,6 +141,16 @@ estimate_parasitics -placement
 # setup with the scan flops, clock gates, derates and uncertainty in place.
 # Hold waits for the clock tree.
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
+
+# TIE CELLS
+# Synthesis gives each module one tie cell per constant (hilomap -singleton),
+# and repair leaves tie nets alone. In r17 one TIELO drove 120 inputs of lane
+# 0's converters and product units, and its 0.51 ns slew failed the sign-off
+# electrical check, so every load gets a tie cell of its own beside it.
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+detailed_placement
+
 repair_design -slew_margin 10 -cap_margin 10
 # Only the worst path of each endpoint group is repaired, and the passes are
 # bounded: the trial netlist misses by about 2 ns in its RTL, which no resizer
