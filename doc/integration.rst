@@ -2,16 +2,16 @@ Integration notes
 =================
 
 Huckaback-SKR is one flat block, ``huckaback_skr`` at ``LANES`` = 4, in a 4:1 strip of
-542.808 x 137.700 um with the noise-reduction block to the north and the compositor to the south. These
-notes are for the chip team that places it in the ISP. Every figure names the run it comes from: r14 is the
-last release run (the flow of commit 6ed9515), and r13 the run before it. The ports, registers and test
-registers are specified in "Huckaback-SKR interface", the test procedures in "Huckaback-SKR test" and the
-scan chains in "Huckaback-SKR scan chains".
+562.464 x 142.560 um (80,185 um2) with the noise-reduction block to the north and the compositor to the
+south. These notes are for the chip team that places it in the ISP. Every figure names the run it comes
+from: r17 is the release run of release 1.0 (commit b6d2bc0), and r15 the release run before it. The
+ports, registers and test registers are specified in "Huckaback-SKR interface", the test procedures in
+"Huckaback-SKR test" and the scan chains in "Huckaback-SKR scan chains".
 
-The outline will change with the next release. The redesigned solver and its synthesis do not fit the
-frozen core at 54%, so the flow builds a larger 4:1 strip: 568.296 x 144.180 um in trial t16f (commit
-e63fa97), against the 74,745 um2 that the outline was frozen at. The pin sides, layers and order stay as
-described below, and the hand-off LEF of the release run gives the exact size and pin positions.
+The outline is larger than the 542.808 x 137.700 um (74,745 um2) at which it was frozen. The redesigned
+solver and the synthesis that keeps its units apart do not fit the frozen core at 54%, so the flow builds
+a 4:1 strip at 54%. The pin sides, layers and order are those of the frozen outline, and the positions
+below are those of r17's hand-off LEF.
 
 Clocks
 ------
@@ -25,12 +25,12 @@ able to deliver them in phase at the block's pins.
 ==========  ============  ========  =====================================  ==========
 clock       period        shift     insertion delay at SS, min/mean/max    skew
 ==========  ============  ========  =====================================  ==========
-core_clk    943 ps        5 ns      435.6 / 479.2 / 519.0 ps               83.4 ps
-ctrl_clk    3.759 ns      5 ns      110.2 / 113.1 / 117.7 ps               7.5 ps
-jtag_tck    20 ns         5 ns      197.3 / 201.8 / 213.4 ps               16.1 ps
+core_clk    943 ps        5 ns      396.0 / 447.1 / 492.0 ps               96.0 ps
+ctrl_clk    3.759 ns      5 ns      121.8 / 125.1 / 129.8 ps               8.0 ps
+jtag_tck    20 ns         5 ns      187.7 / 190.4 / 204.9 ps               17.1 ps
 ==========  ============  ========  =====================================  ==========
 
-The insertion delays are r14's (the project's clock report on its final database, 28,801, 132 and 164
+The insertion delays are r17's (the project's clock report on its final database, 27,966, 120 and 155
 registers). The uncertainty is 28 ps for setup and 8 ps for hold in every mode. Port budgets count from
 the mean clock arrival at the domain's registers, not from the clock pin, so the chip times these ports
 with the block's clock arriving at that mean. In shift the mean arrivals of the three trees differ by up
@@ -71,7 +71,7 @@ access that meets a reset.
 Pins
 ----
 
-The pin map below is r14's final database. ``s_axis_`` and ``m_axis_`` face each other at the same height
+The pin map below is r17's hand-off LEF, at the pin centres. ``s_axis_`` and ``m_axis_`` face each other at the same height
 on the west and east edges, below the SRAM row. Every other signal pin is on the south edge, the test,
 scan and register port in the west third and ``core_clk`` with ``core_rst_n`` at the middle. The north
 edge has no pin. Pins are 0.084 x 0.024 um on M4 (west and east) and 0.024 x 0.084 um or 0.096 um on M5
@@ -80,20 +80,20 @@ edge has no pin. Pins are 0.084 x 0.024 um on M4 (west and east) and 0.024 x 0.0
 ==================================  ====  ======  ======  ===========================
 ports                               pins  side    layer   position along the edge, um
 ==================================  ====  ======  ======  ===========================
-``s_axis_`` (tdata, tvalid, tuser,  28    west    M4      y = 66.348 to 71.532
+``s_axis_`` (tdata, tvalid, tuser,  28    west    M4      y = 68.652 to 73.836
 tlast, tready)
-``m_axis_`` (tdata, tvalid, tuser,  28    east    M4      y = 66.348 to 71.532
+``m_axis_`` (tdata, tvalid, tuser,  28    east    M4      y = 68.652 to 73.836
 tlast, tready)
-``scan_in``, ``scan_out``           40    south   M5      x = 148.812 to 156.300
-``ctrl_clk``                        1     south   M5      x = 159.660
-``scan_en``                         1     south   M5      x = 163.692
-``reg_`` (we, wdata, req, rdata,    83    south   M5      x = 163.884 to 179.628
+``scan_in``, ``scan_out``           40    south   M5      x = 151.068 to 158.556
+``ctrl_clk``                        1     south   M5      x = 166.188
+``scan_en``                         1     south   M5      x = 170.220
+``reg_`` (we, wdata, req, rdata,    83    south   M5      x = 170.412 to 186.156
 addr, ack)
-``jtag_`` (trst_n, tms, tdo, tdi,   5     south   M5      x = 179.820 to 180.588
+``jtag_`` (trst_n, tms, tdo, tdi,   5     south   M5      x = 186.348 to 187.116
 tck)
-``ctrl_rst_n``                      1     south   M5      x = 180.780
-``core_clk``                        1     south   M5      x = 271.452
-``core_rst_n``                      1     south   M5      x = 272.028
+``ctrl_rst_n``                      1     south   M5      x = 187.308
+``core_clk``                        1     south   M5      x = 281.244
+``core_rst_n``                      1     south   M5      x = 281.820
 ``VDD``, ``VSS``                    100   over    M9      the M9 straps of the mesh
                                     each  core
 ==================================  ====  ======  ======  ===========================
@@ -132,40 +132,40 @@ ports                                       clock     func       capture    bist
 Paths from ``scan_in`` have no setup check outside shift, where ``scan_en`` is 0 and the SI pins capture
 nothing. The tester compares ``scan_out`` only while shifting, so in capture it keeps the flow's 380 ps,
 and in func and bist test mode holds it at 0. The reset rows are the bound on the assertion path from the
-pin to every flop of the domain. r14's sign-off timing found no port miss in any mode or corner.
+pin to every flop of the domain. r17's sign-off timing found no port miss in any mode or corner.
 
 Supplies
 --------
 
 ``VDD`` and ``VSS`` are the M9 straps of the block's mesh, which the chip reaches from above. The cell
 rails on M1 and M2 reach upright M7 straps 0.544 um wide every 10.8 um, and these reach a mesh on M8 and
-M9. The flow now builds the M8 and M9 straps 2 um wide every 6 um for each rail, with 1 um gaps (commit
-4839a00, not yet through a routed run). r14's final database still has 1.6 um straps every 5.4 um, 100
-M9 straps and 25 M8 straps of each rail. Each SRAM is reached by short M5 straps over it, from its M4
-supply bars to the M8 mesh.
+M9 with straps 2 um wide every 6 um for each rail and 1 um gaps: 93 M9 and 23 M8 straps of each rail in
+r17's hand-off LEF. Each SRAM is reached by short M5 straps over it, from its M4 supply bars to the M8
+mesh.
 
-The IR analysis feeds each rail at bumps on a 50 um pitch over the block, 33 for VDD and 20 for VSS (r14's
-feed points), and takes each SRAM at 2 mW (20 mW for the ten), because the SRAM model has no power of its
-own. The limit is 3% at 1.25 times the workload's power, which is 2.4% at the workload's own power.
+The IR analysis feeds each rail at bumps on a 50 um pitch over the block, 33 for VDD and 22 for VSS (the
+feed points that ``make bump-sources`` wrote from r17's final database), and takes each SRAM at 2 mW
+(20 mW for the ten), because the SRAM model has no power of its own. The limit is 3% at 1.25 times the
+workload's power, which is 2.4% at the workload's own power.
 
 =====  ========================  ====================  ===================  ====================
-rail   at the workload (156 mW)  at 1.25 times         share of the 3%      source
+rail   at the workload (161 mW)  at 1.25 times         share of the 3%      source
 =====  ========================  ====================  ===================  ====================
-VSS    2.08%                     2.60%                 87%                  r15, sign-off IR
-VDD    1.20% (8.4 mV)            1.50%                 50%                  r15, sign-off IR
+VSS    2.28% (15.9 mV)           2.85%                 95%                  r17, sign-off IR
+VDD    0.96% (6.7 mV)            1.20%                 40%                  r17, sign-off IR
 =====  ========================  ====================  ===================  ====================
 
 All of these are estimates. The drop at 1.25 times is the workload's drop scaled in proportion, and the
-SRAM power is assumed. r15 is the first routed run of the 2 um mesh; r13, with 1.6 um straps every
-5.4 um, had VSS 2.57% at the west-end line buffers, 45 um from the nearest VSS bump.
+SRAM power is assumed. VSS has the least margin: in r15 it was 2.08% at 156 mW on the same mesh, and r13,
+with 1.6 um straps every 5.4 um, had 2.57% at the west-end line buffers.
 
 Floorplan and neighbours
 ------------------------
 
-The core is inset 1.08 um from the outline on every side (r14: core 540.648 x 135.540 um). The ten SRAMs
-stand against the north edge, from y = 94.608 to 136.608 um, 1.09 um inside the outline: six line buffers
-in mirrored pairs at the west end (x = 1.08 to 75.00 um) and one table in each lane slice, at x = 140.13,
-253.64, 367.25 and 480.87 um (r14). Inside the block each SRAM has a halo of 1.08 um without rows or
+The core is inset 1.08 um from the outline on every side (r17: core 560.304 x 140.400 um). The ten SRAMs
+stand against the north edge, from y = 99.456 to 141.456 um, 1.10 um inside the outline: six line buffers
+in mirrored pairs at the west end (x = 1.08 to 75.00 um) and one table in each lane slice, at x = 142.40,
+260.44, 378.81 and 497.61 um (r17). Inside the block each SRAM has a halo of 1.08 um without rows or
 taps, and soft placement keep-outs cover the seven pin channels between the SRAMs and their logic.
 
 The block defines no routing blockage of its own, because it uses every layer over its whole area.
@@ -196,8 +196,8 @@ Estimates from the SRAM model
 The SRAM has a typical view only (``fakeram7_256x32``, 0.7 V), which both the SS and the FF corner read
 with a 10% derate in place of the cells' 5%. These figures rest on it and are estimates:
 
-* Timing of every path that starts or ends at an SRAM pin, at every corner, including the two SRAM-read
-  endpoints at -7.3 ps at TT (r14 sign-off) and the hold repair on the SRAM inputs.
+* Timing of every path that starts or ends at an SRAM pin, at every corner, and the hold repair on the
+  SRAM inputs.
 * The SRAM arcs of the Liberty timing models in the hand-off.
 * The SRAM power of 2 mW each, and so the IR drops above.
 
@@ -213,8 +213,8 @@ clock arrival. Beside them, ``sdc/huckaback_skr_MODE_CORNER.sdc`` is each mode r
 at SS and at FF and written back by ``write_sdc``: every port budget is a number, taken against the clock
 pin of a register whose arrival is the mean (``-reference_pin``), so that these files need only the
 netlist. The chip team replaces the port budgets with its own. The timing models are for the functional
-mode only. The SRAM model has no layout, so each SRAM is an empty cell in the GDS, where the chip team
-places the real macro.
+mode only. The SRAM model has no layout, so each SRAM cell of the GDS holds only its LEF abstract (pins
+and obstructions, 8.360 x 42.000 um), where the chip team places the real macro.
 
 Software
 --------
