@@ -7,94 +7,91 @@ gradient covariance. The block is one flat level in ASAP7 with its core clock at
 256x32 SRAMs (six line buffers and one kernel-profile table in each of four lanes), a register port on its own
 clock and an IEEE 1149.1 test port with memory BIST and scan.
 
-![Final database of run r15, every cell coloured by its RTL unit](doc/layout.png)
+![Final database of run r17, every cell coloured by its RTL unit](doc/layout.png)
 
-The picture is r15's final database (the release run of 139e11d), every cell coloured by the RTL unit it
-serves (`make unit-picture`): the six line buffers at the north-west, the front end below them (gradient
-and covariance unit in brown), and the four lanes in blue, green, red and purple, each with its solver
-(darkest), moment accumulator, refinement and steering, weight unit, job logic and table SRAM against the
-north edge. Pins are magenta. It shows r14's RTL; the new solver described below has been placed and
-routed only in trials.
+The picture is r17's final database (the release run of release 1.0), every cell coloured by the RTL unit
+it serves (`make unit-picture`): the six line buffers at the north-west, the front end below them
+(gradient and covariance unit in brown), and the four lanes in blue, green, red and purple, each with its
+solver (darkest), moment accumulator, refinement and steering, weight unit, job logic and table SRAM
+against the north edge. Pins are magenta.
 
-The design is **not signed off**, and release 1.0 has not been made. The last release run, r15
-(`make signoff` in a clean clone of 139e11d; runs/r15), passes every check that had reported when it was
-recorded but slack and clocks. Its setup at SS misses by 350 ps in the lanes, because the solver's and
-the refinement's logic was too deep (runs/r14_path_diagnosis). The solver has since been redesigned: split
-solves by scaled elimination on three two-product units, every operand from an operand register, a
-17-bit mantissa inside and a 44-cycle schedule (8702b82), then made smaller with no change of result
-(5a16d70, e1cf7cb). The flow now keeps the solver's arithmetic units, the steering units and the
-refinement apart in synthesis (3bc0d2f), and the steering unit's longest stages are shortened (e63fa97).
-In a trial of that RTL and flow (t16f, runs/r16) the block meets setup at detailed placement (+3.0 ps,
-against -290.3 ps in r15), and its global route leaves -22.0 ps at 13 endpoints after repair (r15:
--365.2 ps), with hold at +10.0 ps and no overflow. No detailed route or sign-off run of this RTL has
-finished yet. The design no longer fits the frozen outline at 54%: the floorplan then builds a
-larger 4:1 core at 54% (562.464 x 142.560 um in CI on 4f910f1, 7.3% over the die area goal), and the cells would fill
-56.7% of the frozen core.
+**Release 1.0 is commit b6d2bc0, and the design is not signed off.** Its release run, r17 (`make
+signoff` in a clean clone, then `signoff run --record`; runs/r17_release_run.rst), passes every check of
+the sign-off command that had reported when this was written but three. Setup misses by 8.1 ps at one
+endpoint at SS in func and bist, the clock-gating check of lane 0's gate fed by the synchronized reset
+across the strip (r15, before the solver's redesign: -349.9 ps at 5,560 endpoints). Max slew fails at 81
+pins of lane 0's solver, all on one tie cell with 120 loads, and clock-pin slew at one pin at TT (65.4 ps
+against 60 ps). The die is 80,185 um2 against the 74,745 um2 goal, because the redesigned solver does not
+fit the frozen outline at 54%. Hold, ports, IR drop, utilization (53.9%), DRC, LVS and every own check
+pass, and every hand-off view is built and read back. The changes for the first two misses are committed
+after the release (69658c1, bbeb41c) and have not been through a routed run. `signoff run --release` was
+not run: the command refuses `--release` and `--record` in one run, and a second full run (about 3 h)
+did not fit in the session.
 
 ## Targets and results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| output rate (workload, 512-pixel rows) | at least 62.2 Mpixel/s | 66.28 Mpixel/s | sign-off bench, d4c4b98 |
+| output rate (workload, 512-pixel rows) | at least 62.2 Mpixel/s | 66.28 Mpixel/s | sign-off bench, r17, b6d2bc0 |
 | fit error against the double-precision fit (textured frame) | no worse than r14's solve (1 LSB, mean 0.113 LSB) | 1 LSB, 0.084 LSB | model, 8702b82 |
-| BIST cycles, all 10 macros | at most 4,000 | 2,566 on the final netlist | r15 own check, 139e11d |
-| BIST per-macro fail flag and first failing address | shown on the gate netlist | both injected faults found | r15 own check, 139e11d |
-| testbench runs | all pass | 16 of 16 (sign-off bench items); solver bench 1,700 systems | d4c4b98; r15, 139e11d |
-| coverage (lines, branches), mutants | 90% each; 85% and 70% caught | 99.09%, 97.22%; 29 of 30, 20 of 20 | d4c4b98 (r15: pass) |
-| size (synthesized cells) | at most 460,000 (locked) | 226,350 without buffers and ties | r15, 139e11d |
-| placed setup WNS at SS | about -47 ps or better | +3.0 ps (no endpoint misses); r15: -290.3 ps (TNS -564 ns) | t16f, e63fa97; r15, 139e11d |
-| setup WNS / TNS at SS after the tree, after global route | 0 | new solver -23.0 ps / -0.29 ns, -22.0 ps / -0.08 ns; r15: -311.6 / -640 ns, -365.2 / -815 ns | t16f, e63fa97; r15, 139e11d |
-| setup WNS / TNS at SS, routed, after the ECO | 0 | -349.9 ps / -646 ns (flow's SDC) | r15, 139e11d |
-| hold WNS, worst of SS and FF, routed, after the ECO | 0 or better | +4.2 ps after 4 swaps (r14: +1.0) | r15, 139e11d |
-| sign-off timing, every mode and corner | no negative slack | setup -349.9 ps at SS (func, capture, bist), -7.0 ps at TT (4 endpoints); no hold or port miss | r15, 139e11d |
-| outline | 4:1 strip, 54% utilization, die at most 74,745 um2 | r15: 542.808 x 137.700 um die (74,744.7 um2), 53.2% at the final database; new solver: 56.7% of the frozen core at detailed placement (t16f), so the floorplan builds a 562.464 x 142.560 um die (80,185 um2) at 54% | r15, 139e11d; t16f; CI on 4f910f1 |
-| global route overflow | none | 0 | r15, 139e11d |
-| detailed route | no violation | none (51 min 32 s at 12 threads, 35.5 GB peak) | r15, 139e11d |
-| DRC (rule deck) | no class beyond a stock block's | pass | r15, 139e11d |
-| LVS | pass | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | r15, 139e11d |
-| static IR drop | at most 2.4% (3% at 1.25 times the load) | VSS 2.08%, VDD 1.20% at 156 mW (r13: VSS 2.57%) | r15, 139e11d |
-| clock insertion delay (core_clk), global skew | measured | 435.5 / 478.9 / 519.0 ps, 83.6 ps | r15 own check, 139e11d |
-| port registers against the mean clock arrival | within 5% of the period (47.2 ps) | +19.6 ps, all 126 core_clk port registers inside | r15 own check, 139e11d |
-| scan chains | 20, within 8 flops, hops at most 40 um | 20 of 1,442 to 1,446, longest hop 35.5 um (new flow: 1,550 to 1,552, 36.0 um in t16a) | r15 own check, 139e11d; t16a |
-| scan shift through every chain | all pass | 20 of 20 on the final netlist, 1,702 shift cycles | r15 own check, 139e11d |
-| no control output unknown after reset (four-state) | pass | pass on the final netlist | r15 own check, 139e11d |
-| SLVT share | at most 35% | 20.36% of standard cells | r15 own check, 139e11d |
-| clock-domain crossings | every crossing listed and its scheme met | pass, 17 of 17 | r15, 139e11d |
-| CI (`.ci/run`, empty HOME) | about 20 minutes | 26.5 min on 4f910f1 beside other runs, 21.6 min on d4c4b98 (r14: 32.7 min) | 4f910f1, d4c4b98 |
+| BIST cycles, all 10 macros | at most 4,000 | 2,566 on the final netlist | r17 own check, b6d2bc0 |
+| BIST per-macro fail flag and first failing address | shown on the gate netlist | both injected faults found | r17 own check, b6d2bc0 |
+| testbench runs | all pass | 16 of 16 (sign-off bench items); gate simulation 22 of 22; solver bench 1,700 systems | r17, b6d2bc0; r15, 139e11d |
+| coverage (lines, branches), mutants | 90% each; 85% and 70% caught | pass; 99.09%, 97.69% and 29 of 30, 20 of 20 on the same RTL and cases | r17, b6d2bc0; 3f6b738's tree |
+| size (synthesized cells) | at most 460,000 (locked) | 280,678 cells, 38,676 um2 (pass) | r17, b6d2bc0 |
+| placed setup WNS at SS | about -47 ps or better | +0.8 ps (no endpoint misses); r15: -290.3 ps | r17, b6d2bc0; r15, 139e11d |
+| setup WNS / TNS at SS after the tree, after global route | 0 | -28.1 ps / -0.08 ns, -69.3 ps / -0.21 ns; r15: -311.6 / -640 ns, -365.2 / -815 ns | r17, b6d2bc0; r15, 139e11d |
+| setup WNS / TNS at SS, routed, after the ECO | 0 | **-8.1 ps / -0.008 ns** at 1 endpoint (routed -21.8 ps before the ECO's 8 setup swaps); r15: -349.9 ps | r17, b6d2bc0; r15, 139e11d |
+| hold WNS, worst of SS and FF, routed, after the ECO | 0 or better | +5.9 ps after 3 swaps | r17, b6d2bc0 |
+| sign-off timing, every mode and corner | no negative slack | **setup -8.1 ps at SS in func and bist, 1 endpoint** (lane 0's clock-gate enable); capture +3.1 ps, TT +191.1 ps, FF +256.7 ps; hold worst +5.9 ps at FF; no port miss | r17, b6d2bc0 |
+| max slew, capacitance (electrical) | within Liberty limits | **slew 0.514 ns against 0.32 ns at 81 pins** of one tie net in lane 0 | r17, b6d2bc0 |
+| clock-pin slew (clocks) | at most 60 ps | **65.4 ps at TT at 1 of 28,241 pins**; port registers and insertion pass | r17, b6d2bc0 |
+| outline | 4:1 strip, 54% utilization, die at most 74,745 um2 | 53.9% of the core; **die 562.464 x 142.560 um (80,185 um2)**, because the cells fill 56.7% of the frozen core (t16f) | r17, b6d2bc0; t16f |
+| global route overflow | none | 0 | r17, b6d2bc0 |
+| detailed route | no violation | none (47 min 44 s at 12 threads, 35.3 GB peak) | r17, b6d2bc0 |
+| DRC (rule deck) | no class beyond a stock block's | pass | r17, b6d2bc0 |
+| LVS | pass | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | r17, b6d2bc0 |
+| static IR drop | at most 2.4% (3% at 1.25 times the load) | VSS 2.28%, VDD 0.96% at 161 mW | r17, b6d2bc0 |
+| clock insertion delay (core_clk), global skew | measured | 396.0 / 447.1 / 492.0 ps, 96.0 ps | r17 own check, b6d2bc0 |
+| port registers against the mean clock arrival | within 5% of the period (47.2 ps) | +20.9 ps, all 126 core_clk port registers inside | r17 own check, b6d2bc0 |
+| scan chains | 20, within 8 flops, hops at most 40 um | 20 of 1,403 to 1,405, longest hop 35.9 um | r17 own check, b6d2bc0 |
+| scan shift through every chain | all pass | 20 of 20 on the final netlist, 1,661 shift cycles | r17 own check, b6d2bc0 |
+| no control output unknown after reset (four-state) | pass | pass on the final netlist | r17 own check, b6d2bc0 |
+| SLVT share | at most 35% | 22.71% of standard cells | r17 own check, b6d2bc0 |
+| clock-domain crossings | every crossing listed and its scheme met | pass, 17 of 17 | r17, b6d2bc0 |
+| hand-off views | built and read back | GDS, LEF, netlists, SPEF, Liberty at SS and FF, SDC of four modes: every read-back passes; model against netlist within 5.9 ps | r17's database, `make handoff` |
+| CI (`.ci/run`, empty HOME) | about 20 minutes | 23.9 min on 229f6d7 beside the release run (r14: 32.7 min) | 229f6d7 |
 
-r15's figures are those of its record (runs/r15_release_run.rst); the rows that name no run of the
-sign-off command come from the flow's logs and the own checks in that run. The new solver's rows come from
-`signoff run --only lock,design,bench,coverage,mutants` and `scripts/solver_bench.sh` on the working tree of
-the named commit just before it was committed, and from the model's `error_statistics`. The trials t16a to
-t16e are recorded in runs/r16_placement_trials.rst.
+Bold figures miss their target. r17's figures are those of its record (runs/r17_release_run.rst); the
+rows that name no check of the sign-off command come from the flow's logs and the own checks in that
+run. r15's are in runs/r15_release_run.rst, and the trials t16a to t16f in runs/r16_placement_trials.rst.
 
 ## What is closed and what is open
 
-Closed in r15: DRC, LVS, grid, crossings, equivalence, rtl, gate simulation, structure, size, the bench,
-coverage and mutants on the final netlist; scan, reset, BIST, SLVT, clock and chain own checks; no hold
-or port miss after routing, with 4.2 ps of hold left (r14: 1.0). The tree's hold repair of 2a4725b took
-the hold buffers from 17,394 to 3,718 and the final database from 55.1% to 53.2% of the core.
+Closed in r17: DRC, LVS, grid, IR, power, crossings, equivalence, rtl, gate simulation, structure, size,
+corners, parasitics, placement, macros, constraints, SDC and exceptions, the bench, coverage and mutants;
+scan, reset, BIST, SLVT, utilization, clock and chain own checks; no hold or port miss after routing, with
+5.9 ps of hold left; every hand-off view read back. The redesigned solver took the routed setup miss from
+-349.9 ps at 5,560 endpoints (r15) to -8.1 ps at one.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure and cause in `signoff/pending`:
 
-- **Setup timing.** r15 misses setup at SS by 350 ps in the lanes. The new solver and the units-apart
-  synthesis take the placed miss to -30.3 ps (t16e), whose global route left -74.1 ps (238 endpoints,
-  t16c: -97.2 ps), nearly all in the steering units' remainder register (`u_steer/div_x`). e63fa97
-  shortens the stages that write it: t16f meets setup placed (+3.0 ps) and leaves -22.0 ps at 13
-  endpoints after global route. No release run of the new solver has been made yet, so the sign-off
-  timing figures are still r15's.
-- **Outline and utilization.** The new solver's cells do not fit the frozen core at 54%: 56.7% at detailed
-  placement in t16f after three changes that cut the solver's area with no change of result (t16a: 59.6%).
-  The floorplan keeps the frozen outline only for a design that fits it, so the die grows to 80,185 um2
-  (CI on 4f910f1) against the 74,745 um2 goal, and the goal check will report it. The floorplan check in CI holds the
-  54%. r15's final database was at 53.2%, under the 54 +- 0.5% that the own check asks.
-- **Clocks.** r15's clocks check fails only on clock-pin slew at TT: 80.8 ps against 60 ps at 5 of 29,097
-  pins, behind r14's solver (`u_solver.fms_acc_fetched`), which the new solver replaces. Port-register skew
-  and insertion pass (r12 missed them). IR drop passes: VSS 2.08%, VDD 1.20% (r15; r13's VSS was 2.57%).
+- **Setup timing.** -8.1 ps at SS in func and bist, at the clock-gating check of lane 0's gate. Its enable
+  takes the synchronized reset across the strip through buffers that the ECO had already made SLVT.
+  69658c1 feeds each gate from a reset flop in its own lane; it needs a routed run.
+- **Max slew.** 81 pins at 0.514 ns against 0.32 ns, all on one tie cell of lane 0 with 120 loads.
+  bbeb41c gives each tie load its own cell; it needs a routed run.
+- **Clock-pin slew.** 65.4 ps against 60 ps at TT at one core_clk pin of the register handshake's
+  synchronizer. Not yet worked on.
+- **Die area.** 80,185 um2 against the 74,745 um2 goal. The redesigned solver's cells fill 56.7% of the
+  frozen core at detailed placement after three changes that cut its area with no change of result, so
+  the floorplan builds a larger 4:1 core at 54%. Three attempts have missed this target.
 - **Narrow tables.** With a kernel table that gives weight to about three taps and regularization 1, a flat
   field is not reproduced by the new solve or by r14's (review finding R8).
-- **Mutants.** 29 of 30 are caught (d4c4b98). Survivor 24, the redundant term of the frame flush condition, was
+- **Mutants.** 29 of 30 are caught. Survivor 24, the redundant term of the frame flush condition, was
   found redundant in r03, but the check leaves it as a survivor rather than a proved equivalent.
+- **Routing, goals, levels and record** of r17's sign-off command had not reported when this was written;
+  runs/r17_release_run.rst gives their state.
 
 ## RTL freeze
 
@@ -175,8 +172,8 @@ of odd row and column and along both diagonals. The steering floor of 0 is raise
 below 8 in every window and the front end and every lane take the steering unit's tiny-trace path, with
 tiny roots of 0 to 3.
 
-Release 1.0 waits for a release run of the new solver; its hand-off views, run record and `signoff run
---release` verdict will be named here.
+Release 1.0 is commit b6d2bc0. Its release run r17, hand-off views and figures are in
+runs/r17_release_run.rst. `signoff run --release` has not been run on it (see the top of this file).
 
 The project needs these tools on the machine: `signoff` (the project's sign-off command), Yosys with
 `read_slang`, OpenROAD, KLayout with its Python module, Verilator, Icarus Verilog, Python 3 with NumPy, and
