@@ -34,6 +34,7 @@ t16c   every lane unit apart in synthesis   global route        -97.2     -4.1  
 t16d   refinement apart in synthesis        detailed placement  -3.3      -0.005      +4.2 ps   n/a       n/a   58% of the frozen core
 t16e   accumulators read in place           global route        -74.1     -2.5        +10.0 ps  0         n/a   53% of core
 t16f   steering unit's stages shortened     global route        -22.0     -0.08       +10.0 ps  0         n/a   53% of core
+r17    release 1.0 at b6d2bc0               sign-off command    -8.1      -0.008      +5.9 ps   0         0     54% of core
 =====  ===================================  ==================  ========  ==========  ========  ========  ====  ===============
 
 Placed figures before the tree use ideal clocks; from the tree on, clocks are propagated. r05's removal of
@@ -60,3 +61,5 @@ t16a to t16e are trials of the new solver's area and of the units-apart synthesi
 at 4 threads to detailed placement; t16c's row is its global route after repair, and its detailed route was
 stopped, as was t16e's after its first iteration. t16f's row is its global route after repair; its
 detailed route had not finished when the record was written.
+r17's slack is the sign-off command's at SS (the flow's after its ECO stage gives the same -8.1 ps), hold
+the worst of every mode and corner, and its utilization the own check's 53.9% (runs/r17_release_run).

@@ -83,6 +83,18 @@ Its results in the order they came (repeated mode and corner lines left out)::
             fail setup/bist/SS: the same path
     PASS  corners      17 of 17 items passed, 7146 s
 
+Reported after the audits of the four modes at SS (21:16)::
+
+    PASS  constrained  33 of 33 items passed, 10348 s
+    OPEN  clocks       37 of 41 items passed, 10348 s
+            fail slew/func/TT: 65.361 ps (at most 60), u_regs/u_req_sync.meta_reg/CLK; 1 of 28241 pins over
+                 (and the same in shift, capture and bist)
+    PASS  exceptions   3 of 3 items passed, 10349 s
+    PASS  sdc          40 of 40 items passed, 10349 s
+
+The routing check was still running its tiles, and routing, goals, levels, faults and record had not
+reported when this record was committed. ``runs/signoff.csv`` is therefore not renewed by this record.
+
 Worst slack of the sign-off timing, from its reports (``timing/MODE/CORNER``), in ps:
 
 =========  =================  =================  =================
