@@ -92,8 +92,23 @@ Reported after the audits of the four modes at SS (21:16)::
     PASS  exceptions   3 of 3 items passed, 10349 s
     PASS  sdc          40 of 40 items passed, 10349 s
 
-The routing check was still running its tiles, and routing, goals, levels, faults and record had not
-reported when this record was committed. ``runs/signoff.csv`` is therefore not renewed by this record.
+The run ended at 21:22 (3 h 02 min)::
+
+    PASS  routing      6 of 6 items passed, 10881 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 80185 (at most 74745)
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_output_mpix_per_s=66.28 bench_cycles=2.0714e+05 bench_bist_cycles=2569
+      synth_cells=2.8067e+05 die_area_um2=80185 core_area_um2=78667 cell_area_um2=38672
+      wire_length_um=1.6473e+06 power_mw=160.53 period_ns=0.943 setup_slack_ns=-0.008121
+      hold_slack_ns=0.005866 timed_endpoints=2.2695e+05
+    SIGNOFF FAIL huckaback_skr (not signed off): 24 passed; failed: electrical; open: slack, clocks, goals;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The verdict is FAIL because electrical failed with no pending row; the row is added with this record.
+``runs/signoff.csv`` is the one this run wrote.
 
 Worst slack of the sign-off timing, from its reports (``timing/MODE/CORNER``), in ps:
 

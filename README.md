@@ -16,8 +16,8 @@ solver (darkest), moment accumulator, refinement and steering, weight unit, job 
 against the north edge. Pins are magenta.
 
 **Release 1.0 is commit b6d2bc0, and the design is not signed off.** Its release run, r17 (`make
-signoff` in a clean clone, then `signoff run --record`; runs/r17_release_run.rst), passes every check of
-the sign-off command that had reported when this was written but three. Setup misses by 8.1 ps at one
+signoff` in a clean clone, then `signoff run --record`; runs/r17_release_run.rst), ended SIGNOFF FAIL: 24
+checks pass, electrical fails, and slack, clocks and goals are open (pending). Setup misses by 8.1 ps at one
 endpoint at SS in func and bist, the clock-gating check of lane 0's gate fed by the synchronized reset
 across the strip (r15, before the solver's redesign: -349.9 ps at 5,560 endpoints). Max slew fails at 81
 pins of lane 0's solver, all on one tie cell with 120 loads, and clock-pin slew at one pin at TT (65.4 ps
@@ -60,7 +60,7 @@ did not fit in the session.
 | SLVT share | at most 35% | 22.71% of standard cells | r17 own check, b6d2bc0 |
 | clock-domain crossings | every crossing listed and its scheme met | pass, 17 of 17 | r17, b6d2bc0 |
 | hand-off views | built and read back | GDS, LEF, netlists, SPEF, Liberty at SS and FF, SDC of four modes: every read-back passes; model against netlist within 5.9 ps | r17's database, `make handoff` |
-| CI (`.ci/run`, empty HOME) | about 20 minutes | 23.9 min on 229f6d7 beside the release run (r14: 32.7 min) | 229f6d7 |
+| CI (`.ci/run`, empty HOME) | about 20 minutes | 20.2 min on bbeb41c, 23.9 min on 229f6d7 beside the release run (r14: 32.7 min) | bbeb41c, 229f6d7 |
 
 Bold figures miss their target. r17's figures are those of its record (runs/r17_release_run.rst); the
 rows that name no check of the sign-off command come from the flow's logs and the own checks in that
@@ -68,8 +68,9 @@ run. r15's are in runs/r15_release_run.rst, and the trials t16a to t16f in runs/
 
 ## What is closed and what is open
 
-Closed in r17: DRC, LVS, grid, IR, power, crossings, equivalence, rtl, gate simulation, structure, size,
-corners, parasitics, placement, macros, constraints, SDC and exceptions, the bench, coverage and mutants;
+Closed in r17: DRC, LVS, grid, IR, power, routing, crossings, equivalence, rtl, gate simulation, structure,
+size, corners, parasitics, placement, macros, constraints, SDC and exceptions, the bench, coverage and
+mutants;
 scan, reset, BIST, SLVT, utilization, clock and chain own checks; no hold or port miss after routing, with
 5.9 ps of hold left; every hand-off view read back. The redesigned solver took the routed setup miss from
 -349.9 ps at 5,560 endpoints (r15) to -8.1 ps at one.
@@ -90,8 +91,6 @@ Open, each with its figure and cause in `signoff/pending`:
   field is not reproduced by the new solve or by r14's (review finding R8).
 - **Mutants.** 29 of 30 are caught. Survivor 24, the redundant term of the frame flush condition, was
   found redundant in r03, but the check leaves it as a survivor rather than a proved equivalent.
-- **Routing, goals, levels and record** of r17's sign-off command had not reported when this was written;
-  runs/r17_release_run.rst gives their state.
 
 ## RTL freeze
 
