@@ -304,8 +304,10 @@ this section's own.
        ``scripts/assert_bench.sh``, run by ``make test``, builds the sign-off testbench with
        ``--assert`` at LANES = 4 and runs its 11 runs from random register starts; that control is its
        first bad input (``tests/cases/lane_moments_early_clear_bad.sed``). On the tree of 8064ddc: 11 of
-       11 pass with no assertion message, and the control fires ``HOLD converter 2 position 5``. Closed;
-       LANES = 5 is not in the script.
+       11 pass with no assertion message, and the control fires ``HOLD converter 2 position 5``. Closed.
+       Since then the script also builds the top with LANES = 5 (``tests/cases/top_lanes5.sed``) and
+       runs the 11 runs on it; on the tree of 656015d: 11 of 11 at each of LANES = 4 and 5 with no
+       assertion message, and the LANES = 5 build reports five lanes (10 min 27 s at 3 jobs).
    * - M2
      - The hold of 3 positions is a constant in ``scripts/solver_schedule.py``. It follows from the
        lane's start at slot cycle 3, the first tap at cycle 0 and the eight weight stages, which the

@@ -7,7 +7,9 @@
 # PASS with no assertion message. Two bad inputs run first and must fire the
 # HOLD assertion: m10 cleared one stage early (tests/cases/
 # lane_moments_early_clear_bad.sed) and the table read-data register taken out
-# of the weight path (tests/cases/lane_weight_passthrough_bad.sed).
+# of the weight path (tests/cases/lane_weight_passthrough_bad.sed). The
+# runs go at LANES = 4 and again with the top's LANES set to 5
+# (tests/cases/top_lanes5.sed), the two values that the requirements allow.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -73,7 +75,8 @@ done < <(cat "$build/rtl.list" "$build/bench.list")
 # name, sed script, RTL file it edits
 variants="good - -
 early_clear tests/cases/lane_moments_early_clear_bad.sed rtl/skr_lane_moments.sv
-passthrough tests/cases/lane_weight_passthrough_bad.sed rtl/skr_lane_weight.sv"
+passthrough tests/cases/lane_weight_passthrough_bad.sed rtl/skr_lane_weight.sv
+lanes5 tests/cases/top_lanes5.sed rtl/huckaback_skr.sv"
 
 build_variant() {
   local name=$1 script=$2 target=$3
@@ -105,7 +108,7 @@ done <<< "$variants"
 for p in "${pids[@]}"; do
   wait "${p%%:*}" || fail "verilator build of ${p#*:} failed ($build/${p#*:}/build.log)"
 done
-for name in good early_clear passthrough; do
+for name in good early_clear passthrough lanes5; do
   [ -x "$build/$name/obj/bench" ] || fail "no bench binary for $name"
 done
 
@@ -130,16 +133,21 @@ grep -q "HOLD converter" "$build/passthrough/run.workload.log" \
 echo "assert-bench: bad inputs fire: $(grep -m1 -o 'HOLD converter [0-9]* position [0-9]*' "$build/early_clear/run.workload.log") (early clear), $(grep -m1 -o 'HOLD converter [0-9]* position [0-9]*' "$build/passthrough/run.workload.log") (read-data pass-through)"
 
 # RUNS
-xargs -P "$jobs" -I{} bash -c 'run good "$1"' _ {} < "$build/runs.list"
+# Both good builds, side by side; the LANES = 5 build must report five lanes.
+sed 's/^/good /' "$build/runs.list" > "$build/jobs.list"
+sed 's/^/lanes5 /' "$build/runs.list" >> "$build/jobs.list"
+xargs -P "$jobs" -L1 bash -c 'run "$1" "$2"' _ < "$build/jobs.list"
 failed=0
-while read -r plusarg; do
-  log=$build/good/run.${plusarg#+test=}.log
+while read -r name plusarg; do
+  log=$build/$name/run.${plusarg#+test=}.log
   rc=$(cat "$log.rc" 2>/dev/null || echo none)
   if [ "$rc" != 0 ] || ! grep -q "^BENCH PASS" "$log" || grep -Eq "HOLD|Assertion|%Error|%Warning" "$log"; then
-    echo "assert-bench: $plusarg failed (exit $rc, $log)"
+    echo "assert-bench: $name $plusarg failed (exit $rc, $log)"
     grep -E -m3 "HOLD|Assertion|%Error|BENCH FAIL" "$log"
     failed=$((failed + 1))
   fi
-done < "$build/runs.list"
-[ "$failed" = 0 ] || fail "$failed of $nruns runs"
-echo "assert-bench: PASS, $nruns of $nruns runs with assertions on, no assertion fired"
+done < "$build/jobs.list"
+grep -q "LANES = 5" "$build/lanes5/run.workload.log" || fail "the LANES = 5 build did not report five lanes ($build/lanes5/run.workload.log)"
+grep -q "LANES = 4" "$build/good/run.workload.log" || fail "the LANES = 4 build did not report four lanes ($build/good/run.workload.log)"
+[ "$failed" = 0 ] || fail "$failed of $((2 * nruns)) runs"
+echo "assert-bench: PASS, $nruns of $nruns runs at LANES = 4 and $nruns of $nruns at LANES = 5 with assertions on, no assertion fired"

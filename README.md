@@ -139,9 +139,10 @@ The test command, which CI runs:
     make test
 
 It checks the lock, then runs `signoff run --only lock,design,bench,coverage,mutants` and
-`scripts/assert_bench.sh` (the sign-off testbench built with the RTL's assertions on, after two bad inputs
-fire the solver's HOLD assertion; design review M1 and M2) beside the flow through global placement and scan stitching with the floorplan and scan check (shown failing on a bad floorplan),
-and runs `signoff run --early` on the stitched database.
+`scripts/assert_bench.sh` (the sign-off testbench built with the RTL's assertions on, at LANES = 4 and
+at LANES = 5, after two bad inputs fire the solver's HOLD assertion; design review M1 and M2) beside the
+flow through global placement and scan stitching with the floorplan and scan check (shown failing on a bad
+floorplan), and runs `signoff run --early` on the stitched database.
 
     make signoff
 
