@@ -79,6 +79,61 @@ lappend clock_nets ctrl_clk jtag_tck
 clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -apply_ndr none \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 25
+
+# FAR CLOCK PINS
+# A register that lies apart from every cluster is hung by the tree builder
+# straight on a net of the level above. In r17, u_regs/u_req_sync.meta_reg
+# sat 83 um from its driver (a level-4 net of lane 0's free branch) and saw
+# 65.4 ps of slew at TT at sign-off, against 60 ps; the next farthest pins
+# were 64 um away. Every register or gate clock pin over 40 um from its
+# driver now gets a leaf buffer beside it, shared by the far pins of one net
+# within 25 um of each other. On r17's tree that is 7 of 28,290 pins.
+set far_master [$db findMaster BUFx4_ASAP7_75t_L]
+set far_count 0
+set far_pins 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found dx dy
+  if {!$found} continue
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set cell [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $cell] || [string match INV* $cell]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$found && abs($x - $dx) + abs($y - $dy) > 40 * $dbu} { lappend far [list $iterm $x $y] }
+  }
+  while {[llength $far]} {
+    lassign [lindex $far 0] first fx fy
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry iterm x y
+      if {abs($x - $fx) + abs($y - $fy) <= 25 * $dbu} { lappend group $entry } else { lappend rest $entry }
+    }
+    set far $rest
+    set sx 0
+    set sy 0
+    foreach entry $group { incr sx [lindex $entry 1]; incr sy [lindex $entry 2] }
+    set bx [expr {$sx / double([llength $group]) / $dbu}]
+    set by [expr {$sy / double([llength $group]) / $dbu}]
+    set buffer [trunk_inst $far_master clock_far_$far_count $bx $by]
+    [$buffer findITerm A] connect $net
+    set output [trunk_net clock_far_$far_count CLOCK]
+    [$buffer findITerm Y] connect $output
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $output
+      incr far_pins
+    }
+    puts [format "far clock pins: %d on %s get clock_far_%d at %.1f %.1f um" [llength $group] [$net getName] $far_count $bx $by]
+    incr far_count
+  }
+}
+puts "far clock pins: $far_pins pins behind $far_count leaf buffers"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
