@@ -7,7 +7,10 @@
 # PASS with no assertion message. Two bad inputs run first and must fire the
 # HOLD assertion: m10 cleared one stage early (tests/cases/
 # lane_moments_early_clear_bad.sed) and the table read-data register taken out
-# of the weight path (tests/cases/lane_weight_passthrough_bad.sed). The
+# of the weight path (tests/cases/lane_weight_passthrough_bad.sed). A third
+# bad input takes the steering unit's tiny root of a positive g12 as if g12
+# were 0 (tests/cases/skr_steer_tiny_positive_bad.sed), and frame 10 of
+# frame_edges must catch it by value. The
 # runs go at LANES = 4 and again with the top's LANES set to 5
 # (tests/cases/top_lanes5.sed), the two values that the requirements allow.
 set -u
@@ -76,6 +79,7 @@ done < <(cat "$build/rtl.list" "$build/bench.list")
 variants="good - -
 early_clear tests/cases/lane_moments_early_clear_bad.sed rtl/skr_lane_moments.sv
 passthrough tests/cases/lane_weight_passthrough_bad.sed rtl/skr_lane_weight.sv
+tiny_positive tests/cases/skr_steer_tiny_positive_bad.sed rtl/skr_steer.sv
 lanes5 tests/cases/top_lanes5.sed rtl/huckaback_skr.sv"
 
 build_variant() {
@@ -108,7 +112,7 @@ done <<< "$variants"
 for p in "${pids[@]}"; do
   wait "${p%%:*}" || fail "verilator build of ${p#*:} failed ($build/${p#*:}/build.log)"
 done
-for name in good early_clear passthrough lanes5; do
+for name in good early_clear passthrough tiny_positive lanes5; do
   [ -x "$build/$name/obj/bench" ] || fail "no bench binary for $name"
 done
 
@@ -130,7 +134,10 @@ grep -q "HOLD converter" "$build/early_clear/run.workload.log" \
 run passthrough +test=workload
 grep -q "HOLD converter" "$build/passthrough/run.workload.log" \
   || fail "the weight path without its read-data register fired no HOLD assertion ($build/passthrough/run.workload.log)"
-echo "assert-bench: bad inputs fire: $(grep -m1 -o 'HOLD converter [0-9]* position [0-9]*' "$build/early_clear/run.workload.log") (early clear), $(grep -m1 -o 'HOLD converter [0-9]* position [0-9]*' "$build/passthrough/run.workload.log") (read-data pass-through)"
+run tiny_positive +test=frame_edges
+grep -q "^BENCH FAIL" "$build/tiny_positive/run.frame_edges.log" \
+  || fail "the tiny root of a positive g12 taken as 0 passed frame_edges ($build/tiny_positive/run.frame_edges.log)"
+echo "assert-bench: bad inputs fire: $(grep -m1 -o 'HOLD converter [0-9]* position [0-9]*' "$build/early_clear/run.workload.log") (early clear), $(grep -m1 -o 'HOLD converter [0-9]* position [0-9]*' "$build/passthrough/run.workload.log") (read-data pass-through); frame_edges fails on the tiny root of a positive g12 taken as 0"
 
 # RUNS
 # Both good builds, side by side; the LANES = 5 build must report five lanes.

@@ -244,6 +244,14 @@ def case_frame_edges():
     # step high changes 13 of 128 pixels at four lanes and 12 at five.
     pattern = [[2048 + (x & y & 1) + int(x == y) + int(x + y == 7) for x in range(8)] for y in range(4)]
     case.frame(pattern, settings_for("zero", 8, 4), 1)
+
+    # diagonal ramp on a flat frame
+    # Frame 9 leaves G12 at 0 or -1 in every window. Frame 10 is 8x4 with the same settings and climbs from 2048 by
+    # four codes over every five anti-diagonals, so gx and gy share their sign and G12 is 1 or 2 in 29 of its 32
+    # windows. A + c stays below 8 and the tiny root is 2 in every window. Taking the root of a positive b as if b were
+    # 0 changes 8 of 128 pixels at four lanes and 8 at five.
+    ramp = [[2048 + 4 * (x + y) // 5 for x in range(8)] for y in range(4)]
+    case.frame(ramp, settings_for("zero", 8, 4), 1)
     return case
 
 

@@ -140,7 +140,8 @@ The test command, which CI runs:
 
 It checks the lock, then runs `signoff run --only lock,design,bench,coverage,mutants` and
 `scripts/assert_bench.sh` (the sign-off testbench built with the RTL's assertions on, at LANES = 4 and
-at LANES = 5, after two bad inputs fire the solver's HOLD assertion; design review M1 and M2) beside the
+at LANES = 5, after two bad inputs fire the solver's HOLD assertion, design review M1 and M2, and a
+steering fault fails frame_edges) beside the
 flow through global placement and scan stitching with the floorplan and scan check (shown failing on a bad
 floorplan), and runs `signoff run --early` on the stitched database.
 
@@ -161,7 +162,7 @@ stages by name (`make synth` to `make gds`), `make picture`, `scripts/ftp_equiv.
 two-product unit against the AND-array one it replaced) and `scripts/steer_equiv.sh` (the steering unit
 against the one before e63fa97).
 
-Five frames of the cases aim at mutants that the others missed or at paths that they never reach. Frame
+Six frames of the cases aim at mutants that the others missed or at paths that they never reach. Frame
 R5 of the registers case leaves lane 1's narrow kernel a single weighted tap, so M(2,2) falls below 256
 where no floor may act. Frame 6 of frame_edges is faint (10% contrast) at full refine and steering gain,
 so one wrong bit of the refinement's partial product reaches lane 3's pixels instead of rounding away.
@@ -170,7 +171,12 @@ root starts with one or two steps, and frame 8 repeats one row down to the botto
 which gives lane 0's refinement zero determinants. Frame 9 adds one code to a flat frame at every pixel
 of odd row and column and along both diagonals. The steering floor of 0 is raised to 1, so a + c stays
 below 8 in every window and the front end and every lane take the steering unit's tiny-trace path, with
-tiny roots of 0 to 3.
+tiny roots of 0 to 3 and g12 of 0 or -1. Frame 10 has the same settings on a ramp of four codes over every
+five anti-diagonals, so g12 is +1 or +2 in 29 of its 32 windows and the tiny root is 2. Taking the root
+of a positive g12 as if it were 0 (`tests/cases/skr_steer_tiny_positive_bad.sed`) changes 8 pixels at
+four lanes and 8 at five, which the bench reports; `scripts/assert_bench.sh` runs that fault on
+frame_edges as a bad input. The coverage tool does not count the arms of that conditional, so this gap
+did not show in its figures.
 
 Release 1.0 is commit b6d2bc0. Its release run r17, hand-off views and figures are in
 runs/r17_release_run.rst. `signoff run --release` has not been run on it (see the top of this file).
