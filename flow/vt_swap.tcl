@@ -121,22 +121,27 @@ proc hold_vt_swap {margin setup_floor max_passes report} {
       if {$best eq ""} continue
       lassign $best pname iname from to
       dict set touched $iname 1
-      # A register is also a capture point, and its flavour sets its own hold
-      # time: the hold slack at each of its inputs may not fall below the
-      # margin, or below where it was.
+      # A register is also a capture point, and its flavour sets its own setup
+      # and hold times: the hold slack at each of its inputs may not fall below
+      # the margin, nor the setup slack below the setup floor, or below where
+      # they were. In r18 a hold swap of u_gradcov/diff_p[12]_reg to RVT raised
+      # its setup time and left -1.7 ps at its D pin, which the check at the
+      # output alone did not see.
       set inputs {}
       if {[vt_is_sequential $from]} {
         foreach ipin [get_pins -of_objects [get_cells $iname] -filter "direction == input"] {
           set before [get_property $ipin slack_min]
-          if {$before ne ""} { lappend inputs [list $ipin [expr {min($before, $margin)}]] }
+          if {$before ne ""} { lappend inputs [list $ipin slack_min [expr {min($before, $margin)}]] }
+          set before [get_property $ipin slack_max]
+          if {$before ne ""} { lappend inputs [list $ipin slack_max [expr {min($before, $setup_floor)}]] }
         }
       }
       replace_cell $iname $to
       set after [get_property [get_pins $pname] slack_max]
       set worse 0
       foreach input $inputs {
-        lassign $input ipin floor
-        set now [get_property $ipin slack_min]
+        lassign $input ipin kind floor
+        set now [get_property $ipin $kind]
         if {$now ne "" && $now < $floor} { set worse 1 }
       }
       if {$after < $setup_floor || $worse} {
