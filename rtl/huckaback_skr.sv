@@ -47,23 +47,20 @@ module huckaback_skr #(
   // RESETS
   logic test_mode;
   logic rst_n;
-  logic rst_n_next;
   logic ctrl_rst_sync_n;
 
   skr_reset_sync u_core_reset (
-    .clk        (core_clk),
-    .rst_n_in   (core_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_out  (rst_n),
-    .rst_n_next (rst_n_next)
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_n)
   );
 
   skr_reset_sync u_ctrl_reset (
-    .clk        (ctrl_clk),
-    .rst_n_in   (ctrl_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_out  (ctrl_rst_sync_n),
-    .rst_n_next ()
+    .clk       (ctrl_clk),
+    .rst_n_in  (ctrl_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (ctrl_rst_sync_n)
   );
 
   // Chains are stitched by the flow.
@@ -420,7 +417,6 @@ module huckaback_skr #(
     ) u_lane (
       .clk            (core_clk),
       .rst_n          (rst_n),
-      .rst_n_next     (rst_n_next),
       .test_enable    (scan_en),
       .job_valid      (job_valid[i]),
       .job_lane       (job_lane[i]),

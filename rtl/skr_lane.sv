@@ -5,7 +5,6 @@ module skr_lane #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             rst_n_next,      // rst_n of the next cycle, from the synchronizer
   input  logic             test_enable,
   input  logic             job_valid,
   input  logic [2:0]       job_lane,
@@ -204,18 +203,19 @@ module skr_lane #(
   // CLOCK GATE
   // The gated logic must see exactly the running cycles, because the solver
   // follows a static schedule and a context may be in flight when the lane stops.
-  // It also sees every cycle of reset but the first: its registers are reset
-  // synchronously, and with the clock stopped they would keep their power-up
-  // state, such as a table read in flight that takes the table port from the
-  // register port. The reset term comes from a copy registered in the lane,
-  // because the synchronized reset crosses the strip and reached the gate
-  // after its setup time (r17: -8.1 ps at lane 0). The copy equals !rst_n but
-  // for the first cycle of an assertion.
+  // It also sees every cycle of reset but the first, and the first cycle
+  // after it: its registers are reset synchronously, and with the clock
+  // stopped they would keep their power-up state, such as a table read in
+  // flight that takes the table port from the register port. The reset term
+  // is registered in the lane, because the synchronized reset crosses the
+  // strip and reached the gate after its setup time (r17: -8.1 ps at lane 0).
+  // It is taken from the synchronizer's output, since its first stage may
+  // feed nothing but the second (r18's crossings check).
   logic gclk;
   logic reset_open;
 
   always_ff @(posedge clk) begin
-    reset_open <= !rst_n_next;
+    reset_open <= !rst_n;
   end
 
   skr_clock_gate u_gate (

@@ -3,8 +3,7 @@ module skr_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out,
-  output logic rst_n_next        // rst_n_out of the next cycle while the pin stays
+  output logic rst_n_out
 );
 
   logic stage1;
@@ -20,6 +19,5 @@ module skr_reset_sync (
 
   // Test mode hands the pin straight to the domain
   assign rst_n_out = test_mode ? rst_n_in : (stage2 & rst_n_in);
-  assign rst_n_next = test_mode ? rst_n_in : (stage1 & rst_n_in);
 
 endmodule

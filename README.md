@@ -129,8 +129,15 @@ from a report, a review finding or a failing test, and names it in its commit. C
   whose only setup miss after the ECO stage was the clock-gating check of lane 0's gate, fed by the
   synchronized reset across the strip (-8.1 ps at SS, every cell on the path already SLVT). This change
   comes after release 1.0. On its tree the sign-off bench passes 11 of 11 runs, coverage passes, mutants
-  catch 29 of 30 and `scripts/assert_bench.sh` passes; it has not been synthesized into a layout, so the
-  crossings, structure and equivalence checks have not run on it.
+  catch 29 of 30 and `scripts/assert_bench.sh` passes. r18's crossings check failed it: the synchronizer's
+  first stage may feed only its second stage.
+- The lane's reset flop is loaded from the synchronized reset instead of the synchronizer's first stage,
+  and the synchronizer's extra output is removed (`skr_lane.sv`, `skr_reset_sync.sv`, `huckaback_skr.sv`).
+  The gate still opens from the second cycle of a reset, and now closes one cycle after its release.
+  Reason: r18's crossings check (`reset/core_rst_n`: stage 1 of u_core_reset feeds the four lanes'
+  `reset_open` registers). On the floorplan database of this RTL, `signoff run --only crossings` passes
+  19 of 19 items; the bench, coverage and mutants results are in the commit. It has not been through a
+  routed run.
 
 ## Use
 
