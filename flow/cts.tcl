@@ -35,6 +35,14 @@ set repeaters [build_trunk [$clock_port getNet] core_clk [list $root_x $root_y] 
 # Each slice has one branch for its free registers and one for its clock
 # gates. The gated branch carries the gate's delay, so the two are balanced
 # against each other below, like the slices.
+# Free registers on paths to or from the data and scan ports get a third
+# branch, whose buffer stands at their centre. In r18 the output registers at
+# the east edge hung from the far end of lane 3's free tree and arrived up to
+# +52.4 ps from the core_clk mean (own clock report, limit 47.2 ps); as a
+# group of their own they are balanced like the other groups. On r18's
+# detailed placement the worst port register is then +42.8 ps, and global
+# route after repair ends at -46.8 ps against r18's -38.2 ps.
+set port_insts [port_registers $block {s_axis_* m_axis_* scan_in* scan_out*}]
 set branch_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set branches {}
 set clock_nets {}
@@ -44,15 +52,35 @@ dict for {slice trunk} $repeaters {
   set x [expr {[lindex $location 0] / double($dbu)}]
   set free {}
   set gates {}
+  set ports {}
   foreach iterm [$trunk getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[string match core_clk_* [$inst getName]]} continue
-    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $iterm } else { lappend free $iterm }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $iterm
+    } elseif {[dict exists $port_insts $inst]} {
+      lappend ports $iterm
+    } else {
+      lappend free $iterm
+    }
   }
-  foreach kind {free gated} members [list $free $gates] offset {-1.5 1.5} {
+  foreach kind {free gated ports} members [list $free $gates $ports] offset {-1.5 1.5 0} {
     if {![llength $members]} continue
-    set buffer [trunk_inst $branch_master core_clk_${slice}_$kind $x [expr {$centre_y + $offset}]]
+    set bx $x
+    set by [expr {$centre_y + $offset}]
+    if {$kind eq "ports"} {
+      set sx 0
+      set sy 0
+      foreach iterm $members {
+        lassign [$iterm getAvgXY] found px py
+        set sx [expr {$sx + $px}]
+        set sy [expr {$sy + $py}]
+      }
+      set bx [expr {$sx / [llength $members] / double($dbu)}]
+      set by [expr {$sy / [llength $members] / double($dbu)}]
+    }
+    set buffer [trunk_inst $branch_master core_clk_${slice}_$kind $bx $by]
     [$buffer findITerm A] connect $trunk
     set net [trunk_net core_clk_${slice}_$kind CLOCK]
     [$buffer findITerm Y] connect $net
@@ -140,7 +168,7 @@ estimate_parasitics -placement
 # BRANCH BALANCE
 # The mean register arrival of each group is measured at SS, and the early
 # groups get delay buffers in front of them until all lie within a few
-# picoseconds of the latest. A group is a slice's free branch, or the
+# picoseconds of the latest. A group is a slice's free or port branch, or the
 # registers behind one clock gate: the tree builder gives each gate's output
 # a tree of its own, sized by its registers, so a gate of a few dozen
 # registers (the pixel-input registers) came out over 100 ps ahead of its
@@ -152,7 +180,10 @@ proc group_of {net} {
     set name [$net getName]
     if {[info exists group_cache($name)]} { set found $group_cache($name); break }
     lappend path $name
-    if {[string match core_clk_*_free $name] || [string match core_clk_*_gated $name]} { set found $name; break }
+    if {[string match core_clk_*_free $name] || [string match core_clk_*_gated $name] || [string match core_clk_*_ports $name]} {
+      set found $name
+      break
+    }
     set driver ""
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
     if {$driver eq ""} { set found ""; break }

@@ -138,3 +138,37 @@ proc fan_out_bins {net prefix box columns rows cell skip} {
   }
   return [dict size $members]
 }
+
+# Registers on paths from or to the ports that match PATTERNS, found by
+# walking through logic up to the first sequential cell, as the own clock
+# report finds them. Returns a dict keyed by instance.
+proc port_registers {block patterns} {
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![llength [lmap pattern $patterns { if {[string match $pattern $name]} { set pattern } else continue }]]} continue
+    if {[$bterm getNet] eq "NULL"} continue
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {[dict exists $seen $net]} continue
+      if {[dict size $seen] > 5000} { error "trunk: the walk from $name passes more than 5000 nets" }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+          dict set found $inst 1
+          continue
+        }
+        foreach next [$inst getITerms] {
+          if {$forward ? ![$next isOutputSignal] : ![$next isInputSignal]} continue
+          if {[$next getNet] ne "NULL"} { lappend queue [$next getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
