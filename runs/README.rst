@@ -35,6 +35,7 @@ t16d   refinement apart in synthesis        detailed placement  -3.3      -0.005
 t16e   accumulators read in place           global route        -74.1     -2.5        +10.0 ps  0         n/a   53% of core
 t16f   steering unit's stages shortened     global route        -22.0     -0.08       +10.0 ps  0         n/a   53% of core
 r17    release 1.0 at b6d2bc0               sign-off command    -8.1      -0.008      +5.9 ps   0         0     54% of core
+r18    fixes for r17's misses, 3647190      sign-off timing     -1.7      -0.002      +4.3 ps   0         0     54% of core
 =====  ===================================  ==================  ========  ==========  ========  ========  ====  ===============
 
 Placed figures before the tree use ideal clocks; from the tree on, clocks are propagated. r05's removal of
@@ -63,3 +64,5 @@ stopped, as was t16e's after its first iteration. t16f's row is its global route
 detailed route had not finished when the record was written.
 r17's slack is the sign-off command's at SS (the flow's after its ECO stage gives the same -8.1 ps), hold
 the worst of every mode and corner, and its utilization the own check's 53.9% (runs/r17_release_run).
+r18's slack and hold are the sign-off command's timing reports at SS and FF, read before the command had
+ended, and its utilization the own check's 54.0% (runs/r18_release_run).

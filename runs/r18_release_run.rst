@@ -1,0 +1,92 @@
+r18: release run of 3647190, the fixes for r17's misses
+=========================================================
+
+``make signoff JOBS=12 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` ran in a clean clone with its build folder
+empty. It started at 21:55 UTC on 2026-12-25 from commit 656015d, which carries the two fixes committed
+after release 1.0 (69658c1, each lane's clock gate with its reset term from a flop in the lane; bbeb41c, a
+tie cell for every tie load). At 22:32, after detailed placement, it was stopped, the clone was
+fast-forwarded to 3647190 (leaf buffers for far clock pins, for r17's clock-pin slew; f167a44 before it
+changes only the assertion bench), and the same command was started again. The content stamps of every
+stage up to detailed placement were unchanged, so the flow went on from the clock tree.
+
+The sign-off command in that recipe was killed by the kernel at 00:35, out of memory, after 11 of its
+checks had passed: the machine also ran the hand-off views, the own checks and two scratch jobs. It was
+started again by hand at 01:00 on the same build (``signoff run signoff/huckaback_skr.toml -j 12
+--record``), alone with the own checks' results already written.
+
+The flow
+--------
+
+=========================  =================  ==================  ====================================
+stage                      setup WNS / TNS    hold WNS            notes
+=========================  =================  ==================  ====================================
+synthesis (21:56-22:01)    n/a                n/a                 280,554 cells, 38,658 um2
+floorplan                  n/a                n/a                 core 560.088 x 140.400 um, 54.0%
+                                                                  expected with growth
+detailed placement         -2.9 / -0.003 ns   +4.0 ps             53% (41,529 um2); 471 TIELO and
+                                                                  28 TIEHI cells added
+after the tree, repaired   -10.4 / -0.05 ns   +10.0 ps            67 far clock pins behind 18 leaf
+                                                                  buffers, 745 hold buffers; 54%
+global route               -141.1 / -10.9 ns  -9.9 ps             before repair; overflow 0
+global route, repaired     -38.2 / -0.22 ns   +10.0 ps            449 slew buffers on 232 nets, 177
+                                                                  hold buffers
+detailed route             n/a                n/a                 no violation left
+routed, extracted          -11.7 / -0.02 ns   -6.4 ps             before the ECO
+after the ECO              -1.7 / -0.002 ns   +4.3 ps             12 setup and 14 hold swaps
+=========================  =================  ==================  ====================================
+
+Slack is the flow's (``constraints/flow.sdc``), at SS for setup and the worse of SS and FF for hold. Global
+route used 2,122,702 um of wire with no overflow. The detailed router took 40 min 56 s at 12 threads with
+a peak of 35.0 GB. The routed worst paths were in lane 0's steering unit of the refinement
+(``u_refine/u_steer/trace_wide[24]``, ``div_x[6]``). The ECO stage's setup pass swapped 12 registers to
+SLVT and ended at +2.8 ps; its hold pass then swapped 14 cells to slower flavours, one of them the capture
+register ``u_gradcov/diff_p[12]_reg``, whose larger setup time left -1.7 ps at its D pin. The hold pass
+checked the setup slack at the swapped cell's output only; the check at its inputs is added after this
+run. Fill placed 1,256,631 cells, and the flow ended at 00:02 (1 h 30 min from the restart).
+
+.. image:: r18_units.png
+
+The picture is the final database with every cell coloured by its RTL unit (``make unit-picture`` on it,
+drawn 1,000 pixels wide): 280,965 of 280,991 logic cells attributed. The 26 left over are the 18 far
+clock-pin buffers and each lane's ``reset_open`` register with its inverter, which the picture's unit
+table does not yet name.
+
+Own checks
+----------
+
+They ran on the final database inside the first ``make signoff`` recipe, before the kernel stopped the
+sign-off command beside them (``make -k own-checks OWN_DB=build/flow/6_final.odb``):
+
+* scan shift: the good run passes, 20 chains of 1,402 to 1,406 cells, 28,077 flops, 1,662 shift cycles.
+  Its bad input passed too, so the target failed: a hold buffer now sits between the first and second flop
+  of chain 5, and the edit changed nothing. The bad input is fixed after this run; on this database it
+  now fails as it must (chain 5 measures 1,402 of 1,403).
+* four-state reset: PASS.
+* SLVT: PASS, 66,264 of 292,199 standard cells, 22.68%.
+* utilization: PASS, 54.0% of the core; regions 52.7% to 56.4%.
+* clock report: **FAIL**. core_clk's insertion is 402.0 / 443.4 / 495.8 ps with a global skew of 93.8 ps,
+  and 29 of its 126 port registers lie outside 47.2 ps of the mean, the worst
+  ``u_output/pair_valid_reg`` (m_axis_tready) at +52.4 ps (r17: +20.9 ps). They hang from the far end of
+  lane 3's free tree at the east edge. ctrl_clk and jtag_tck pass.
+* BIST gate simulation: PASS, 2,566 cycles, both injected faults found at their addresses.
+* floorplan and chains: PASS, longest hop 35.9 um.
+
+Hand-off views
+--------------
+
+``make -f flow/Makefile handoff THREADS=2`` ran on r18's final database and the first sign-off command's
+SPEFs from 00:06 to about 00:45, in the release clone. Every check failed first on its bad input, and
+every view was read back: the GDS holds 1,557,390 instances of 213 cells in the die box 562.248 x 142.560
+um; the LEF has that size and 189 signal pins on their floorplan edges and layers (west 28 and east 28 on
+M4, south 133 on M5), M1 to M7 obstructed and 23 M8 and 93 M9 straps of each rail; the Liberty models,
+SPEF and the SDC of all four modes passed at SS and FF. The model against the netlist with SPEF::
+
+    ok   ss port_to_port,max: model +449.8 ps, netlist +444.3 ps, difference +5.5 ps (margin 10 ps)
+    ok   ss port_to_register,max: model +967.3 ps, netlist +963.6 ps, difference +3.7 ps (margin 10 ps)
+    ok   ss port_to_register,min: model -155.3 ps, netlist -154.0 ps, difference -1.3 ps (margin 10 ps)
+    ok   ff port_to_port,max: model +631.3 ps, netlist +629.1 ps, difference +2.2 ps (margin 10 ps)
+    ok   ff port_to_register,max: model +1019.5 ps, netlist +1017.9 ps, difference +1.6 ps (margin 10 ps)
+    ok   ff port_to_register,min: model -145.6 ps, netlist -145.2 ps, difference -0.4 ps (margin 10 ps)
+
+``make test-description RUN=r18`` traced 20 chains of 1,402 to 1,406 cells and 184 lockup latches. Its
+output is not committed, because ``doc/scan_chains.rst`` describes release 1.0.

@@ -28,6 +28,19 @@ after the release (69658c1, bbeb41c) and have not been through a routed run. `si
 not run: the command refuses `--release` and `--record` in one run, and a second full run (about 3 h)
 did not fit in the session.
 
+**After release 1.0, run r18** (`make signoff` of 3647190 in a clean clone, runs/r18_release_run.rst)
+routed the three fixes for r17's misses (lane reset flop, one tie cell per load, leaf buffers for far clock
+pins). The flow reached GDS with no routing violation, and its sign-off timing reports have setup
+**-1.7 ps at SS** at one endpoint (`u_gradcov/diff_p[12]_reg`, made slower by the ECO's hold pass; r17:
+-8.1 ps), hold +4.3 ps at FF and no max slew or capacitance violation (worst slew 0.305 ns against 0.32 ns).
+Its crossings check **fails** on the lane reset flop, which 69658c1 fed from the synchronizer's first
+stage, and the own clock report **fails** on 29 output port registers up to +52.4 ps from the core_clk
+mean (limit 47.2 ps). Each of the three has a fix committed after r18 and judged before routing
+(c3daa4b on r18's routed database, 37088fc by the crossings check on its floorplan database, 57dea49 at
+global route); none is through a routed run yet. The first sign-off command of r18 was killed by the
+kernel for lack of memory, and the second had not ended when this was written, so r18 has no verdict and
+`runs/signoff.csv` is still r17's.
+
 ## Targets and results
 
 | target | required | measured | run, commit |
@@ -77,13 +90,24 @@ scan, reset, BIST, SLVT, utilization, clock and chain own checks; no hold or por
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- **Setup timing.** -8.1 ps at SS in func and bist, at the clock-gating check of lane 0's gate. Its enable
-  takes the synchronized reset across the strip through buffers that the ECO had already made SLVT.
-  69658c1 feeds each gate from a reset flop in its own lane; it needs a routed run.
-- **Max slew.** 81 pins at 0.514 ns against 0.32 ns, all on one tie cell of lane 0 with 120 loads.
-  bbeb41c gives each tie load its own cell; it needs a routed run.
-- **Clock-pin slew.** 65.4 ps against 60 ps at TT at one core_clk pin of the register handshake's
-  synchronizer. Not yet worked on.
+- **Setup timing.** r17: -8.1 ps at SS in func and bist, at the clock-gating check of lane 0's gate. r18
+  routed the lane reset flop (69658c1) and that path passes; its one miss is -1.7 ps at SS at
+  `u_gradcov/diff_p[12]_reg`, which the ECO's hold pass made RVT without checking the setup at its D pin.
+  c3daa4b adds that check, and on r18's routed database the ECO stage then ends at +2.8 ps setup and
+  +3.3 ps hold (flow SDC); it needs a sign-off run.
+- **Crossings.** r18 fails `reset/core_rst_n`, because 69658c1 fed the lanes' reset flops from the
+  synchronizer's first stage. 37088fc feeds them from its output; the crossings check passes on that
+  RTL's floorplan database, and it needs a routed run.
+- **Max slew.** r17 missed at 81 pins on one tie cell of lane 0 with 120 loads. In r18, with a tie cell for
+  each load (bbeb41c), the timing reports show no max slew or capacitance violation in any corner (worst
+  0.305 ns against 0.32 ns at SS); the check's verdict had not come when this was written.
+- **Clock-pin slew and port registers.** r17 had 65.4 ps against 60 ps at TT at one core_clk pin 83 um from
+  its driver. r18 routed leaf buffers for every clock pin over 40 um from its driver (3647190); the
+  sign-off clocks check had not reported when this was written. r18's own clock report fails: 29 output
+  port registers at the east edge arrive up to +52.4 ps from the core_clk mean, against 47.2 ps.
+  57dea49 gives the port registers a clock branch of their own; at r18's detailed placement the report then
+  passes (+42.8 ps), and global route after repair ends at -46.8 ps against r18's -38.2 ps. Not yet
+  routed.
 - **Die area.** 80,185 um2 against the 74,745 um2 goal. The redesigned solver's cells fill 56.7% of the
   frozen core at detailed placement after three changes that cut its area with no change of result, so
   the floorplan builds a larger 4:1 core at 54%. Three attempts have missed this target.
