@@ -90,3 +90,66 @@ SPEF and the SDC of all four modes passed at SS and FF. The model against the ne
 
 ``make test-description RUN=r18`` traced 20 chains of 1,402 to 1,406 cells and 184 lockup latches. Its
 output is not committed, because ``doc/scan_chains.rst`` describes release 1.0.
+
+The sign-off command
+--------------------
+
+``signoff run signoff/huckaback_skr.toml -j 12 --record`` started at 01:00. Its scheduler runs one tool on
+the full database at a time when its memory estimate allows no more, so the sixteen mode and corner timing
+runs went one after another. Its results as they came, up to 02:35 (repeated notes left out)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 68 s
+    PASS  design       14 of 14 items passed, 124 s
+    PASS  structure    7 of 7 items passed, 157 s
+    PASS  bench        16 of 16 items passed, 157 s
+    PASS  coverage     3 of 3 items passed, 325 s
+    PASS  mutants      2 of 2 items passed, 530 s
+            note: survivor 24 (all): rtl/skr_frame.sv:25
+    PASS  equiv        6 of 6 items passed, 573 s
+    PASS  placement    4 of 4 items passed, 889 s
+    PASS  gatesim      22 of 22 items passed, 896 s
+    FAIL  crossings    16 of 17 items passed, 942 s
+            fail reset/core_rst_n: core_rst_n to u_core_reset.stage1_reg: stage 1 of 2
+                 (u_core_reset.stage1_reg) must feed one flip-flop of its own clock and nothing else, and
+                 feeds gen_lane[0].u_lane.reset_open_reg, gen_lane[1].u_lane.reset_open_reg, ...
+    PASS  lvs          7 of 7 items passed, 1070 s
+    PASS  grid         7 of 7 items passed, 1197 s
+    PASS  drc          3 of 3 items passed, 1314 s
+    PASS  macros       7 of 7 items passed, 1404 s
+    PASS  rtl          7 of 7 items passed, 1520 s
+
+Worst slack from the timing reports that it had written by then (``timing/MODE/CORNER/setup.rpt`` and
+``hold.rpt``), in ps; bist at TT had not run:
+
+=========  =================  =================  =================
+mode       SS setup/hold      TT setup/hold      FF setup/hold
+=========  =================  =================  =================
+func       -1.7 / +6.7        +164.9 / +6.4      +232.6 / +4.3
+capture    -1.7 / +6.7        +185.3 / +6.4      +254.6 / +4.3
+bist       -1.7 / +6.7        not yet            +232.6 / +4.3
+shift      +1,994.4 / +6.7    +2,117.2 / +6.4    +2,175.8 / +4.3
+=========  =================  =================  =================
+
+The one setup miss is ``u_window/win_data[48]_reg`` to ``u_gradcov/diff_p[12]_reg``, the register that the
+ECO's hold pass made RVT. r17's miss at lane 0's clock gate is gone. The max slew and capacitance reports
+of func have no violation at any corner; the worst slew is 0.305 ns at SS against 0.32 ns (r17: 0.514 ns
+on the tie net).
+
+The crossings check fails because 69658c1 loads each lane's ``reset_open`` register from the reset
+synchronizer's first stage. 37088fc loads it from the synchronizer's output; on the floorplan database of
+that RTL, written to a scratch build as ``6_final.odb``, ``signoff run --only crossings`` passes 19 of 19
+items, and the bench, coverage and mutants pass as before.
+
+What it decided
+---------------
+
+* Setup: r17's clock-gate miss is closed by the lane reset flop, and the miss left (-1.7 ps) comes from the
+  ECO's hold pass, which c3daa4b corrects (on this routed database: +2.8 ps setup, +3.3 ps hold in the
+  flow's view).
+* Max slew: a tie cell for every tie load removes r17's violation.
+* Three changes for the next run, none routed yet: c3daa4b (ECO), 37088fc (RTL, crossings) and 57dea49
+  (clock branch for port registers, own clock report).
+* Not known when this record was written: the sign-off verdict and the checks still running (power, IR,
+  parasitics, corners, slack, electrical, clocks, constrained, exceptions, SDC, routing, goals, record).
+  ``runs/signoff.csv`` stays r17's.
