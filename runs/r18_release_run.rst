@@ -141,15 +141,30 @@ synchronizer's first stage. 37088fc loads it from the synchronizer's output; on 
 that RTL, written to a scratch build as ``6_final.odb``, ``signoff run --only crossings`` passes 19 of 19
 items, and the bench, coverage and mutants pass as before.
 
+Reported later, up to 02:56::
+
+    PASS  power        4 of 4 items passed, 6208 s
+    FAIL  electrical   25 of 26 items passed, 6590 s
+            fail pending/*: nothing fails under the pending row huckaback_skr:electrical: remove the row
+    PASS  parasitics   3 of 3 items passed, 6591 s
+    OPEN  slack        78 of 81 items passed, 6603 s
+            fail setup/func/SS: -0.001723 ns (at least 0), u_window/win_data[48]_reg/QN to
+                 u_gradcov/diff_p[12]_reg/D; 1 of 56664 endpoints miss
+            (the same in capture and bist)
+    PASS  corners      17 of 17 items passed, 6604 s
+
+Every item of the electrical check passes; its one failure is the pending row written for r17's tie net,
+which is removed after this run.
+
 What it decided
 ---------------
 
 * Setup: r17's clock-gate miss is closed by the lane reset flop, and the miss left (-1.7 ps) comes from the
   ECO's hold pass, which c3daa4b corrects (on this routed database: +2.8 ps setup, +3.3 ps hold in the
   flow's view).
-* Max slew: a tie cell for every tie load removes r17's violation.
+* Max slew: a tie cell for every tie load removes r17's violation, and the electrical check passes.
 * Three changes for the next run, none routed yet: c3daa4b (ECO), 37088fc (RTL, crossings) and 57dea49
   (clock branch for port registers, own clock report).
-* Not known when this record was written: the sign-off verdict and the checks still running (power, IR,
-  parasitics, corners, slack, electrical, clocks, constrained, exceptions, SDC, routing, goals, record).
+* Not known when this record was written: the sign-off verdict and the checks still running (IR, clocks,
+  constrained, exceptions, SDC, routing, goals, record).
   ``runs/signoff.csv`` stays r17's.

@@ -32,7 +32,8 @@ did not fit in the session.
 routed the three fixes for r17's misses (lane reset flop, one tie cell per load, leaf buffers for far clock
 pins). The flow reached GDS with no routing violation, and its sign-off timing reports have setup
 **-1.7 ps at SS** at one endpoint (`u_gradcov/diff_p[12]_reg`, made slower by the ECO's hold pass; r17:
--8.1 ps), hold +4.3 ps at FF and no max slew or capacitance violation (worst slew 0.305 ns against 0.32 ns).
+-8.1 ps), hold +4.3 ps at FF, and its electrical check passes every item (r17 failed max slew on one tie net;
+worst slew now 0.305 ns against 0.32 ns), so that row is closed.
 Its crossings check **fails** on the lane reset flop, which 69658c1 fed from the synchronizer's first
 stage, and the own clock report **fails** on 29 output port registers up to +52.4 ps from the core_clk
 mean (limit 47.2 ps). Each of the three has a fix committed after r18 and judged before routing
@@ -98,9 +99,6 @@ Open, each with its figure and cause in `signoff/pending`:
 - **Crossings.** r18 fails `reset/core_rst_n`, because 69658c1 fed the lanes' reset flops from the
   synchronizer's first stage. 37088fc feeds them from its output; the crossings check passes on that
   RTL's floorplan database, and it needs a routed run.
-- **Max slew.** r17 missed at 81 pins on one tie cell of lane 0 with 120 loads. In r18, with a tie cell for
-  each load (bbeb41c), the timing reports show no max slew or capacitance violation in any corner (worst
-  0.305 ns against 0.32 ns at SS); the check's verdict had not come when this was written.
 - **Clock-pin slew and port registers.** r17 had 65.4 ps against 60 ps at TT at one core_clk pin 83 um from
   its driver. r18 routed leaf buffers for every clock pin over 40 um from its driver (3647190); the
   sign-off clocks check had not reported when this was written. r18's own clock report fails: 29 output
