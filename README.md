@@ -57,8 +57,8 @@ kernel for lack of memory, and the second had not ended when this was written, s
 | setup WNS / TNS at SS after the tree, after global route | 0 | -28.1 ps / -0.08 ns, -69.3 ps / -0.21 ns; r15: -311.6 / -640 ns, -365.2 / -815 ns | r17, b6d2bc0; r15, 139e11d |
 | setup WNS / TNS at SS, routed, after the ECO | 0 | **-8.1 ps / -0.008 ns** at 1 endpoint (routed -21.8 ps before the ECO's 8 setup swaps); r15: -349.9 ps | r17, b6d2bc0; r15, 139e11d |
 | hold WNS, worst of SS and FF, routed, after the ECO | 0 or better | +5.9 ps after 3 swaps | r17, b6d2bc0 |
-| sign-off timing, every mode and corner | no negative slack | **setup -8.1 ps at SS in func and bist, 1 endpoint** (lane 0's clock-gate enable); capture +3.1 ps, TT +191.1 ps, FF +256.7 ps; hold worst +5.9 ps at FF; no port miss | r17, b6d2bc0 |
-| max slew, capacitance (electrical) | within Liberty limits | **slew 0.514 ns against 0.32 ns at 81 pins** of one tie net in lane 0 | r17, b6d2bc0 |
+| sign-off timing, every mode and corner | no negative slack | r18: **setup -1.7 ps at SS in func, capture and bist, 1 endpoint** (`u_gradcov/diff_p[12]_reg`), hold +4.3 ps at FF. r17: **setup -8.1 ps at SS in func and bist, 1 endpoint** (lane 0's clock-gate enable); capture +3.1 ps, TT +191.1 ps, FF +256.7 ps; hold worst +5.9 ps at FF; no port miss | r18, 3647190; r17, b6d2bc0 |
+| max slew, capacitance (electrical) | within Liberty limits | pass, worst slew 0.305 ns at SS (r17: **0.514 ns at 81 pins** of one tie net in lane 0) | r18, 3647190; r17, b6d2bc0 |
 | clock-pin slew (clocks) | at most 60 ps | **65.4 ps at TT at 1 of 28,241 pins**; port registers and insertion pass | r17, b6d2bc0 |
 | outline | 4:1 strip, 54% utilization, die at most 74,745 um2 | 53.9% of the core; **die 562.464 x 142.560 um (80,185 um2)**, because the cells fill 56.7% of the frozen core (t16f) | r17, b6d2bc0; t16f |
 | global route overflow | none | 0 | r17, b6d2bc0 |
@@ -67,16 +67,17 @@ kernel for lack of memory, and the second had not ended when this was written, s
 | LVS | pass | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | r17, b6d2bc0 |
 | static IR drop | at most 2.4% (3% at 1.25 times the load) | VSS 2.28%, VDD 0.96% at 161 mW | r17, b6d2bc0 |
 | clock insertion delay (core_clk), global skew | measured | 396.0 / 447.1 / 492.0 ps, 96.0 ps | r17 own check, b6d2bc0 |
-| port registers against the mean clock arrival | within 5% of the period (47.2 ps) | +20.9 ps, all 126 core_clk port registers inside | r17 own check, b6d2bc0 |
+| port registers against the mean clock arrival | within 5% of the period (47.2 ps) | **+52.4 ps, 29 of 126 core_clk port registers outside** (r17: +20.9 ps, all inside) | r18 own check, 3647190; r17, b6d2bc0 |
 | scan chains | 20, within 8 flops, hops at most 40 um | 20 of 1,403 to 1,405, longest hop 35.9 um | r17 own check, b6d2bc0 |
 | scan shift through every chain | all pass | 20 of 20 on the final netlist, 1,661 shift cycles | r17 own check, b6d2bc0 |
 | no control output unknown after reset (four-state) | pass | pass on the final netlist | r17 own check, b6d2bc0 |
 | SLVT share | at most 35% | 22.71% of standard cells | r17 own check, b6d2bc0 |
 | clock-domain crossings | every crossing listed and its scheme met | pass, 17 of 17 | r17, b6d2bc0 |
 | hand-off views | built and read back | GDS, LEF, netlists, SPEF, Liberty at SS and FF, SDC of four modes: every read-back passes; model against netlist within 5.9 ps | r17's database, `make handoff` |
-| CI (`.ci/run`, empty HOME) | about 20 minutes | 20.2 min on bbeb41c, 23.9 min on 229f6d7 beside the release run (r14: 32.7 min) | bbeb41c, 229f6d7 |
+| CI (`.ci/run`, empty HOME) | about 20 minutes | 19.9 min on 3618ef4, 19.0 min on 3647190 (r14: 32.7 min) | 3618ef4, 3647190 |
 
-Bold figures miss their target. r17's figures are those of its record (runs/r17_release_run.rst); the
+Bold figures miss their target. r18's figures are read from its record (runs/r18_release_run.rst), whose sign-off command had
+not ended when they were written. r17's figures are those of its record (runs/r17_release_run.rst); the
 rows that name no check of the sign-off command come from the flow's logs and the own checks in that
 run. r15's are in runs/r15_release_run.rst, and the trials t16a to t16f in runs/r16_placement_trials.rst.
 
