@@ -36,6 +36,7 @@ t16e   accumulators read in place           global route        -74.1     -2.5  
 t16f   steering unit's stages shortened     global route        -22.0     -0.08       +10.0 ps  0         n/a   53% of core
 r17    release 1.0 at b6d2bc0               sign-off command    -8.1      -0.008      +5.9 ps   0         0     54% of core
 r18    fixes for r17's misses, 3647190      sign-off timing     -1.7      -0.002      +4.3 ps   0         0     54% of core
+t19    3618ef4 to global route              global route        -37.0     -0.42       +9.9 ps   0         n/a   54% of core
 =====  ===================================  ==================  ========  ==========  ========  ========  ====  ===============
 
 Placed figures before the tree use ideal clocks; from the tree on, clocks are propagated. r05's removal of
@@ -66,3 +67,7 @@ r17's slack is the sign-off command's at SS (the flow's after its ECO stage give
 the worst of every mode and corner, and its utilization the own check's 53.9% (runs/r17_release_run).
 r18's slack and hold are the sign-off command's timing reports at SS and FF, read before the command had
 ended, and its utilization the own check's 54.0% (runs/r18_release_run).
+t19 is a trial at 8 threads beside r18's sign-off command, of every change after r18 (lane reset flop from
+the synchronized reset, port clock branches, ECO setup check); its row is global route after repair. On its
+database the own clock report passes (worst core_clk port register +37.2 ps) and ``signoff run --only
+crossings`` passes every item (runs/r18_release_run).

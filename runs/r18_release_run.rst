@@ -168,3 +168,14 @@ What it decided
 * Not known when this record was written: the sign-off verdict and the checks still running (IR, clocks,
   constrained, exceptions, SDC, routing, goals, record).
   ``runs/signoff.csv`` stays r17's.
+
+Trial t19
+---------
+
+Beside the sign-off command, a clone of 3618ef4 ran the flow to global route at 8 threads (t19), with every
+change made after r18. The tree stage ended at -0.2 ps setup and +9.9 ps hold, with 11 far clock pins
+behind 9 leaf buffers, and global route after repair at -37.0 ps, -0.42 ns and +9.9 ps hold, with no
+overflow and 2,123,341 um of wire. On its global-route database the own clock report passes (core_clk port
+registers within +37.2 ps of the mean; insertion 452.9 / 478.7 / 536.3 ps, skew 83.4 ps), and ``signoff run
+--only crossings``, with that database copied to ``6_final.odb`` in the clone, passes every item; its one
+failure is the pending row for r18's crossing, which is then removed.

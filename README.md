@@ -97,16 +97,18 @@ Open, each with its figure and cause in `signoff/pending`:
   `u_gradcov/diff_p[12]_reg`, which the ECO's hold pass made RVT without checking the setup at its D pin.
   c3daa4b adds that check, and on r18's routed database the ECO stage then ends at +2.8 ps setup and
   +3.3 ps hold (flow SDC); it needs a sign-off run.
-- **Crossings.** r18 fails `reset/core_rst_n`, because 69658c1 fed the lanes' reset flops from the
-  synchronizer's first stage. 37088fc feeds them from its output; the crossings check passes on that
-  RTL's floorplan database, and it needs a routed run.
+- **Crossings.** r18 failed `reset/core_rst_n`, because 69658c1 fed the lanes' reset flops from the
+  synchronizer's first stage. 37088fc feeds them from its output. On t19, a trial of 3618ef4 to global
+  route, every item of `signoff run --only crossings` passes, so the pending row is removed; a routed run
+  has not yet checked it.
 - **Clock-pin slew and port registers.** r17 had 65.4 ps against 60 ps at TT at one core_clk pin 83 um from
   its driver. r18 routed leaf buffers for every clock pin over 40 um from its driver (3647190); the
   sign-off clocks check had not reported when this was written. r18's own clock report fails: 29 output
   port registers at the east edge arrive up to +52.4 ps from the core_clk mean, against 47.2 ps.
   57dea49 gives the port registers a clock branch of their own; at r18's detailed placement the report then
-  passes (+42.8 ps), and global route after repair ends at -46.8 ps against r18's -38.2 ps. Not yet
-  routed.
+  passes (+42.8 ps). In t19 (3618ef4 to global route, every change of this session) the report passes at
+  +37.2 ps, and global route after repair ends at -37.0 ps, -0.42 ns, hold +9.9 ps, overflow 0 (r18:
+  -38.2 ps, -0.22 ns). Not yet routed.
 - **Die area.** 80,185 um2 against the 74,745 um2 goal. The redesigned solver's cells fill 56.7% of the
   frozen core at detailed placement after three changes that cut its area with no change of result, so
   the floorplan builds a larger 4:1 core at 54%. Three attempts have missed this target.
