@@ -153,6 +153,13 @@ Reported later, up to 02:56::
             (the same in capture and bist)
     PASS  corners      17 of 17 items passed, 6604 s
 
+and at 03:24::
+
+    PASS  ir           2 of 2 items passed, 8626 s
+
+The IR script's logs read VSS 2.26% (15.8 mV) and VDD 1.24% (8.7 mV), with 22 VSS and 33 VDD bumps (r17:
+2.28% and 0.96%).
+
 Every item of the electrical check passes; its one failure is the pending row written for r17's tie net,
 which is removed after this run.
 
@@ -165,8 +172,9 @@ What it decided
 * Max slew: a tie cell for every tie load removes r17's violation, and the electrical check passes.
 * Three changes for the next run, none routed yet: c3daa4b (ECO), 37088fc (RTL, crossings) and 57dea49
   (clock branch for port registers, own clock report).
-* Not known when this record was written: the sign-off verdict and the checks still running (IR, clocks,
-  constrained, exceptions, SDC, routing, goals, record).
+* Not known when this record was written (03:30, with the command still running): the sign-off verdict
+  and the checks clocks, constrained, exceptions, SDC, routing, goals and record. The routing check's
+  strips had not started.
   ``runs/signoff.csv`` stays r17's.
 
 Trial t19

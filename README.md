@@ -65,7 +65,7 @@ kernel for lack of memory, and the second had not ended when this was written, s
 | detailed route | no violation | none (47 min 44 s at 12 threads, 35.3 GB peak) | r17, b6d2bc0 |
 | DRC (rule deck) | no class beyond a stock block's | pass | r17, b6d2bc0 |
 | LVS | pass | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | r17, b6d2bc0 |
-| static IR drop | at most 2.4% (3% at 1.25 times the load) | VSS 2.28%, VDD 0.96% at 161 mW | r17, b6d2bc0 |
+| static IR drop | at most 2.4% (3% at 1.25 times the load) | VSS 2.26%, VDD 1.24% (r17: 2.28% and 0.96% at 161 mW) | r18, 3647190; r17, b6d2bc0 |
 | clock insertion delay (core_clk), global skew | measured | 396.0 / 447.1 / 492.0 ps, 96.0 ps | r17 own check, b6d2bc0 |
 | port registers against the mean clock arrival | within 5% of the period (47.2 ps) | **+52.4 ps, 29 of 126 core_clk port registers outside** (r17: +20.9 ps, all inside) | r18 own check, 3647190; r17, b6d2bc0 |
 | scan chains | 20, within 8 flops, hops at most 40 um | 20 of 1,403 to 1,405, longest hop 35.9 um | r17 own check, b6d2bc0 |
