@@ -44,7 +44,7 @@ set lane_units {
   u_jobs jobs  u_results jobs  job_out_valid jobs  job_out_lane jobs  job_out_beat jobs  job_out_data jobs
   assembling jobs  complete_buffer jobs  pending jobs  pending_buffer jobs  pass1_valid jobs  pass1_buffer jobs
   pass2_valid jobs  pass2_buffer jobs  pass2_offset jobs  running jobs  slot_cycle jobs  solve_valid jobs
-  solve_flags jobs  tap_select jobs
+  solve_flags jobs  tap_select jobs  reset_open jobs
   u_table table  tbl_rdata table  bist_fail table  bist_fail_addr table
 }
 
@@ -64,7 +64,7 @@ proc cell_class {name master} {
       || [regexp {^(FILLER|TAPCELL|DECAP)} $cell]} {
     return physical
   }
-  if {[regexp {^(clkbuf_|clkload|core_clk_|ctrl_clk_|jtag_tck_)} $name] || [regexp {\.u_icg$} $name]} {
+  if {[regexp {^(clkbuf_|clkload|core_clk_|ctrl_clk_|jtag_tck_|clock_far_)} $name] || [regexp {\.u_icg$} $name]} {
     return clock
   }
   if {[regexp {^scan_(en_|lockup_|out_gate_)} $name]} {
