@@ -176,6 +176,10 @@ What it decided
   and the checks clocks, constrained, exceptions, SDC, routing, goals and record. The routing check's
   strips had not started.
   ``runs/signoff.csv`` stays r17's.
+* The session's stop then ended the command. Its last report line is IR's pass at 8,626 s, and its
+  folder holds the routing check's first strip (tile 17) with no verdict. So r18 never had a verdict,
+  and clocks, constrained, exceptions, SDC, routing, goals and record never reported for it. r19 (the
+  next release run) carries every fix made after r18.
 
 Trial t19
 ---------

@@ -39,7 +39,8 @@ stage, and the own clock report **fails** on 29 output port registers up to +52.
 mean (limit 47.2 ps). Each of the three has a fix committed after r18 and judged before routing
 (c3daa4b on r18's routed database, 37088fc by the crossings check on its floorplan database, 57dea49 at
 global route); none is through a routed run yet. The first sign-off command of r18 was killed by the
-kernel for lack of memory, and the second had not ended when this was written, so r18 has no verdict and
+kernel for lack of memory, and the session's stop ended the second after IR had passed, so r18 has no
+verdict, its clocks, constrained, exceptions, SDC, routing, goals and record checks never reported, and
 `runs/signoff.csv` is still r17's.
 
 ## Targets and results
@@ -103,7 +104,7 @@ Open, each with its figure and cause in `signoff/pending`:
   has not yet checked it.
 - **Clock-pin slew and port registers.** r17 had 65.4 ps against 60 ps at TT at one core_clk pin 83 um from
   its driver. r18 routed leaf buffers for every clock pin over 40 um from its driver (3647190); the
-  sign-off clocks check had not reported when this was written. r18's own clock report fails: 29 output
+  sign-off clocks check never reported for r18, whose command the session's stop ended. r18's own clock report fails: 29 output
   port registers at the east edge arrive up to +52.4 ps from the core_clk mean, against 47.2 ps.
   57dea49 gives the port registers a clock branch of their own; at r18's detailed placement the report then
   passes (+42.8 ps). In t19 (3618ef4 to global route, every change of this session) the report passes at
