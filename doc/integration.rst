@@ -2,16 +2,17 @@ Integration notes
 =================
 
 Huckaback-SKR is one flat block, ``huckaback_skr`` at ``LANES`` = 4, in a 4:1 strip of
-562.464 x 142.560 um (80,185 um2) with the noise-reduction block to the north and the compositor to the
+561.384 x 142.560 um (80,031 um2) with the noise-reduction block to the north and the compositor to the
 south. These notes are for the chip team that places it in the ISP. Every figure names the run it comes
-from: r17 is the release run of release 1.0 (commit b6d2bc0), and r15 the release run before it. The
+from: r19 is the release run of release 1.1 (commit 1482255), r17 that of release 1.0 (commit b6d2bc0),
+and r15 the release run before it. The
 ports, registers and test registers are specified in "Huckaback-SKR interface", the test procedures in
 "Huckaback-SKR test" and the scan chains in "Huckaback-SKR scan chains".
 
 The outline is larger than the 542.808 x 137.700 um (74,745 um2) at which it was frozen. The redesigned
 solver and the synthesis that keeps its units apart do not fit the frozen core at 54%, so the flow builds
 a 4:1 strip at 54%. The pin sides, layers and order are those of the frozen outline, and the positions
-below are those of r17's hand-off LEF.
+below are those of r19's hand-off LEF.
 
 Clocks
 ------
@@ -25,16 +26,17 @@ able to deliver them in phase at the block's pins.
 ==========  ============  ========  =====================================  ==========
 clock       period        shift     insertion delay at SS, min/mean/max    skew
 ==========  ============  ========  =====================================  ==========
-core_clk    943 ps        5 ns      396.0 / 447.1 / 492.0 ps               96.0 ps
-ctrl_clk    3.759 ns      5 ns      121.8 / 125.1 / 129.8 ps               8.0 ps
-jtag_tck    20 ns         5 ns      187.7 / 190.4 / 204.9 ps               17.1 ps
+core_clk    943 ps        5 ns      452.9 / 478.7 / 536.3 ps               83.4 ps
+ctrl_clk    3.759 ns      5 ns      123.7 / 129.7 / 166.7 ps               43.0 ps
+jtag_tck    20 ns         5 ns      188.2 / 192.9 / 236.0 ps               47.8 ps
 ==========  ============  ========  =====================================  ==========
 
-The insertion delays are r17's (the project's clock report on its final database, 27,966, 120 and 155
+The insertion delays are r19's (the project's clock report on its final database, 28,005, 128 and 182
 registers). The uncertainty is 28 ps for setup and 8 ps for hold in every mode. Port budgets count from
 the mean clock arrival at the domain's registers, not from the clock pin, so the chip times these ports
 with the block's clock arriving at that mean. In shift the mean arrivals of the three trees differ by up
-to 366 ps, which the lockup latches of the chains absorb.
+to 349 ps (r19's clock report at SS: core_clk's mean against ctrl_clk's), which the lockup latches of
+the chains absorb.
 
 Resets
 ------
@@ -71,7 +73,7 @@ access that meets a reset.
 Pins
 ----
 
-The pin map below is r17's hand-off LEF, at the pin centres. ``s_axis_`` and ``m_axis_`` face each other at the same height
+The pin map below is r19's hand-off LEF, at the pin centres. ``s_axis_`` and ``m_axis_`` face each other at the same height
 on the west and east edges, below the SRAM row. Every other signal pin is on the south edge, the test,
 scan and register port in the west third and ``core_clk`` with ``core_rst_n`` at the middle. The north
 edge has no pin. Pins are 0.084 x 0.024 um on M4 (west and east) and 0.024 x 0.084 um or 0.096 um on M5
@@ -84,16 +86,16 @@ ports                               pins  side    layer   position along the edg
 tlast, tready)
 ``m_axis_`` (tdata, tvalid, tuser,  28    east    M4      y = 68.652 to 73.836
 tlast, tready)
-``scan_in``, ``scan_out``           40    south   M5      x = 151.068 to 158.556
-``ctrl_clk``                        1     south   M5      x = 166.188
-``scan_en``                         1     south   M5      x = 170.220
-``reg_`` (we, wdata, req, rdata,    83    south   M5      x = 170.412 to 186.156
+``scan_in``, ``scan_out``           40    south   M5      x = 150.732 to 158.220
+``ctrl_clk``                        1     south   M5      x = 165.996
+``scan_en``                         1     south   M5      x = 170.028
+``reg_`` (we, wdata, req, rdata,    83    south   M5      x = 170.220 to 185.964
 addr, ack)
-``jtag_`` (trst_n, tms, tdo, tdi,   5     south   M5      x = 186.348 to 187.116
+``jtag_`` (trst_n, tms, tdo, tdi,   5     south   M5      x = 186.156 to 186.924
 tck)
-``ctrl_rst_n``                      1     south   M5      x = 187.308
-``core_clk``                        1     south   M5      x = 281.244
-``core_rst_n``                      1     south   M5      x = 281.820
+``ctrl_rst_n``                      1     south   M5      x = 187.116
+``core_clk``                        1     south   M5      x = 280.716
+``core_rst_n``                      1     south   M5      x = 281.292
 ``VDD``, ``VSS``                    100   over    M9      the M9 straps of the mesh
                                     each  core
 ==================================  ====  ======  ======  ===========================
@@ -132,7 +134,7 @@ ports                                       clock     func       capture    bist
 Paths from ``scan_in`` have no setup check outside shift, where ``scan_en`` is 0 and the SI pins capture
 nothing. The tester compares ``scan_out`` only while shifting, so in capture it keeps the flow's 380 ps,
 and in func and bist test mode holds it at 0. The reset rows are the bound on the assertion path from the
-pin to every flop of the domain. r17's sign-off timing found no port miss in any mode or corner.
+pin to every flop of the domain. r19's sign-off timing, like r17's, found no port miss in any mode or corner.
 
 Supplies
 --------
@@ -140,19 +142,19 @@ Supplies
 ``VDD`` and ``VSS`` are the M9 straps of the block's mesh, which the chip reaches from above. The cell
 rails on M1 and M2 reach upright M7 straps 0.544 um wide every 10.8 um, and these reach a mesh on M8 and
 M9 with straps 2 um wide every 6 um for each rail and 1 um gaps: 93 M9 and 23 M8 straps of each rail in
-r17's hand-off LEF. Each SRAM is reached by short M5 straps over it, from its M4 supply bars to the M8
+r19's hand-off LEF (as in r17's). Each SRAM is reached by short M5 straps over it, from its M4 supply bars to the M8
 mesh.
 
 The IR analysis feeds each rail at bumps on a 50 um pitch over the block, 33 for VDD and 22 for VSS (the
-feed points that ``make bump-sources`` wrote from r17's final database), and takes each SRAM at 2 mW
+feed points that ``make bump-sources`` wrote from r19's final database), and takes each SRAM at 2 mW
 (20 mW for the ten), because the SRAM model has no power of its own. The limit is 3% at 1.25 times the
 workload's power, which is 2.4% at the workload's own power.
 
 =====  ========================  ====================  ===================  ====================
 rail   at the workload (161 mW)  at 1.25 times         share of the 3%      source
 =====  ========================  ====================  ===================  ====================
-VSS    2.28% (15.9 mV)           2.85%                 95%                  r17, sign-off IR
-VDD    0.96% (6.7 mV)            1.20%                 40%                  r17, sign-off IR
+VSS    2.26% (15.8 mV)           2.83%                 94%                  r19, sign-off IR
+VDD    0.93% (6.5 mV)            1.16%                 39%                  r19, sign-off IR
 =====  ========================  ====================  ===================  ====================
 
 All of these are estimates. The drop at 1.25 times is the workload's drop scaled in proportion, and the
@@ -162,10 +164,10 @@ with 1.6 um straps every 5.4 um, had 2.57% at the west-end line buffers.
 Floorplan and neighbours
 ------------------------
 
-The core is inset 1.08 um from the outline on every side (r17: core 560.304 x 140.400 um). The ten SRAMs
+The core is inset 1.08 um from the outline on every side (r19: core 559.224 x 140.400 um). The ten SRAMs
 stand against the north edge, from y = 99.456 to 141.456 um, 1.10 um inside the outline: six line buffers
-in mirrored pairs at the west end (x = 1.08 to 75.00 um) and one table in each lane slice, at x = 142.40,
-260.44, 378.81 and 497.61 um (r17). Inside the block each SRAM has a halo of 1.08 um without rows or
+in mirrored pairs at the west end (x = 1.08 to 75.00 um) and one table in each lane slice, at x = 142.07,
+259.79, 377.84 and 496.42 um (r19). Inside the block each SRAM has a halo of 1.08 um without rows or
 taps, and soft placement keep-outs cover the seven pin channels between the SRAMs and their logic.
 
 The block defines no routing blockage of its own, because it uses every layer over its whole area.

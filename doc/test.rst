@@ -9,8 +9,9 @@ BIST start and TDO flops and the first stage of every synchronizer.
 
 The test port and the BIST are described from the RTL (``skr_tap`` and ``skr_bist``, unchanged since the
 RTL freeze), at ``LANES`` = 4. The BIST cycle count comes from the gate simulation of the final netlist
-of run r17, the run of release 1.0. The chains are given in the scan chain description ("Huckaback-SKR
-scan chains"), which a script generates from a final database, at present that of r17. Ports and registers of the block are specified
+of run r19, the run of release 1.1 (r17, the run of release 1.0, gave the same count). The chains are
+given in the scan chain description ("Huckaback-SKR scan chains"), which a script generates from a final
+database, at present that of r19. Ports and registers of the block are specified
 in "Huckaback-SKR interface".
 
 Test port
@@ -189,7 +190,7 @@ bit 92 and its address at [100:93].
 Run time
 ~~~~~~~~
 
-The gate simulation of r17's final netlist (the project's own BIST check) counts 2,566 ``core_clk``
+The gate simulation of r19's final netlist (and of r17's) (the project's own BIST check) counts 2,566 ``core_clk``
 cycles from the core edge that sees the synchronized start level rise to the edge that sees done, in a
 clean run and in runs with a stuck-at 0 at 0x35 in macro 2 and a stuck-at 1 at 0xC4 in macro 9. Each fault
 was reported in its own macro alone, at its address. The RTL gives the same count: 2 cycles to take the
@@ -247,7 +248,7 @@ Shift and capture
 ~~~~~~~~~~~~~~~~~
 
 Shift runs with ``scan_en`` 1 and all three clocks pulsed together at up to 200 MHz. TCK must pulse too,
-because some chains (three in r17) hold the shift stages of the test port's data registers. A load takes as
+because some chains (three in r19, chains 15 to 17) hold the shift stages of the test port's data registers. A load takes as
 many cycles as the longest chain has cells. Capture runs with ``scan_en`` 0 at the functional periods. The
 clocks are asynchronous in capture, so a pattern pulses one clock domain only, or the flops that capture
 from another domain are masked.

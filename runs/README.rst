@@ -37,6 +37,7 @@ t16f   steering unit's stages shortened     global route        -22.0     -0.08 
 r17    release 1.0 at b6d2bc0               sign-off command    -8.1      -0.008      +5.9 ps   0         0     54% of core
 r18    fixes for r17's misses, 3647190      sign-off timing     -1.7      -0.002      +4.3 ps   0         0     54% of core
 t19    3618ef4 to global route              global route        -37.0     -0.42       +9.9 ps   0         n/a   54% of core
+r19    release 1.1 at 1482255               sign-off command    +2.1      0           +5.1 ps   0         0     54% of core
 =====  ===================================  ==================  ========  ==========  ========  ========  ====  ===============
 
 Placed figures before the tree use ideal clocks; from the tree on, clocks are propagated. r05's removal of
@@ -71,3 +72,5 @@ t19 is a trial at 8 threads beside r18's sign-off command, of every change after
 the synchronized reset, port clock branches, ECO setup check); its row is global route after repair. On its
 database the own clock report passes (worst core_clk port register +37.2 ps) and ``signoff run --only
 crossings`` passes every item (runs/r18_release_run).
+r19's slack is the sign-off command's at SS (the flow's after its ECO stage gives the same +2.1 ps), hold the
+worst of every mode and corner (FF), and its utilization the own check's 54.0% (runs/r19_release_run).
