@@ -144,3 +144,15 @@ reset flop fed from the synchronized reset (r18 failed it).
 
 The IR check's logs read VSS 2.26% (15.8 mV) and VDD 0.93% (6.5 mV) at 161 mW, with 22 VSS and 33 VDD
 bumps (r18: 2.26% and 1.24%).
+
+Reported at 08:43::
+
+    PASS  constrained  33 of 33 items passed, 10568 s
+    PASS  exceptions   3 of 3 items passed, 10568 s
+    FAIL  clocks       41 of 42 items passed, 10569 s
+            fail pending/*: nothing fails under the pending row huckaback_skr:clocks: remove the row
+    PASS  sdc          40 of 40 items passed, 10569 s
+
+Every clocks item passes, clock-pin slew and port skew among them: the leaf buffers of 3647190 and the
+port branches of 57dea49 closed r17's clock-pin slew (65.4 ps at TT) and r18's port registers. The check
+is marked FAIL only on the pending row written for r17, which is removed after this run.
