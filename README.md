@@ -7,116 +7,94 @@ gradient covariance. The block is one flat level in ASAP7 with its core clock at
 256x32 SRAMs (six line buffers and one kernel-profile table in each of four lanes), a register port on its own
 clock and an IEEE 1149.1 test port with memory BIST and scan.
 
-![Final database of run r17, every cell coloured by its RTL unit](doc/layout.png)
+![Final database of run r19, every cell coloured by its RTL unit](doc/layout.png)
 
-The picture is r17's final database (the release run of release 1.0), every cell coloured by the RTL unit
+The picture is r19's final database (the release run of release 1.1), every cell coloured by the RTL unit
 it serves (`make unit-picture`): the six line buffers at the north-west, the front end below them
 (gradient and covariance unit in brown), and the four lanes in blue, green, red and purple, each with its
 solver (darkest), moment accumulator, refinement and steering, weight unit, job logic and table SRAM
 against the north edge. Pins are magenta.
 
-**Release 1.0 is commit b6d2bc0, and the design is not signed off.** Its release run, r17 (`make
-signoff` in a clean clone, then `signoff run --record`; runs/r17_release_run.rst), ended SIGNOFF FAIL: 24
-checks pass, electrical fails, and slack, clocks and goals are open (pending). Setup misses by 8.1 ps at one
-endpoint at SS in func and bist, the clock-gating check of lane 0's gate fed by the synchronized reset
-across the strip (r15, before the solver's redesign: -349.9 ps at 5,560 endpoints). Max slew fails at 81
-pins of lane 0's solver, all on one tie cell with 120 loads, and clock-pin slew at one pin at TT (65.4 ps
-against 60 ps). The die is 80,185 um2 against the 74,745 um2 goal, because the redesigned solver does not
-fit the frozen outline at 54%. Hold, ports, IR drop, utilization (53.9%), DRC, LVS and every own check
-pass, and every hand-off view is built and read back. The changes for the first two misses are committed
-after the release (69658c1, bbeb41c) and have not been through a routed run. `signoff run --release` was
-not run: the command refuses `--release` and `--record` in one run, and a second full run (about 3 h)
-did not fit in the session.
+**Release 1.1 is commit 1482255, and the design is not signed off.** Its release run, r19 (`make signoff`
+in a clean clone with `SIGNOFF_ARGS=--record`; runs/r19_release_run.rst), ended SIGNOFF FAIL: 25 checks
+pass, goals is open on the die area, and slack and clocks are marked FAIL only because the pending rows of
+r18's and r17's misses still stood in the commit that was run. Both pass every item, so those rows are
+removed after the run. Setup and hold pass in every mode and corner (worst setup +2.1 ps at SS, hold
++5.1 ps at FF), clock-pin slew is 51.3 ps at TT against 60 ps, and crossings, electrical, IR (VSS 2.26%,
+VDD 0.93%), routing, DRC, LVS and every own check pass; every hand-off view is built and read back. The
+one target missed is the die area: 80,031 um2 against the 74,745 um2 goal, because the redesigned solver
+does not fit the frozen outline at 54% (three attempts; pending). `signoff run --release` has not been run
+on r19: the command refuses `--release` and `--record` in one run, a second full run takes about three
+hours, and it cannot pass while the die-area row stands. `runs/signoff.csv` is r19's.
 
-**After release 1.0, run r18** (`make signoff` of 3647190 in a clean clone, runs/r18_release_run.rst)
-routed the three fixes for r17's misses (lane reset flop, one tie cell per load, leaf buffers for far clock
-pins). The flow reached GDS with no routing violation, and its sign-off timing reports have setup
-**-1.7 ps at SS** at one endpoint (`u_gradcov/diff_p[12]_reg`, made slower by the ECO's hold pass; r17:
--8.1 ps), hold +4.3 ps at FF, and its electrical check passes every item (r17 failed max slew on one tie net;
-worst slew now 0.305 ns against 0.32 ns), so that row is closed.
-Its crossings check **fails** on the lane reset flop, which 69658c1 fed from the synchronizer's first
-stage, and the own clock report **fails** on 29 output port registers up to +52.4 ps from the core_clk
-mean (limit 47.2 ps). Each of the three has a fix committed after r18 and judged before routing
-(c3daa4b on r18's routed database, 37088fc by the crossings check on its floorplan database, 57dea49 at
-global route); none is through a routed run yet. The first sign-off command of r18 was killed by the
-kernel for lack of memory, and the session's stop ended the second after IR had passed, so r18 has no
-verdict, its clocks, constrained, exceptions, SDC, routing, goals and record checks never reported, and
-`runs/signoff.csv` is still r17's.
+Release 1.0 (commit b6d2bc0, run r17, runs/r17_release_run.rst) ended SIGNOFF FAIL with setup -8.1 ps at
+one endpoint, max slew on one tie net and clock-pin slew 65.4 ps at one pin. Run r18 (3647190,
+runs/r18_release_run.rst) routed the first fixes, missed setup by 1.7 ps after the ECO's hold pass and
+failed crossings, and its sign-off command was ended by the session's stop before it had a verdict.
+Release 1.1 carries the fixes of all three runs' misses.
 
 ## Targets and results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| output rate (workload, 512-pixel rows) | at least 62.2 Mpixel/s | 66.28 Mpixel/s | sign-off bench, r17, b6d2bc0 |
+| output rate (workload, 512-pixel rows) | at least 62.2 Mpixel/s | 66.28 Mpixel/s | sign-off bench, r19, 1482255 |
 | fit error against the double-precision fit (textured frame) | no worse than r14's solve (1 LSB, mean 0.113 LSB) | 1 LSB, 0.084 LSB | model, 8702b82 |
-| BIST cycles, all 10 macros | at most 4,000 | 2,566 on the final netlist | r17 own check, b6d2bc0 |
-| BIST per-macro fail flag and first failing address | shown on the gate netlist | both injected faults found | r17 own check, b6d2bc0 |
-| testbench runs | all pass | 16 of 16 (sign-off bench items); gate simulation 22 of 22; solver bench 1,700 systems | r17, b6d2bc0; r15, 139e11d |
-| coverage (lines, branches), mutants | 90% each; 85% and 70% caught | pass; 99.09%, 97.69% and 29 of 30, 20 of 20 on the same RTL and cases | r17, b6d2bc0; 3f6b738's tree |
-| size (synthesized cells) | at most 460,000 (locked) | 280,678 cells, 38,676 um2 (pass) | r17, b6d2bc0 |
-| placed setup WNS at SS | about -47 ps or better | +0.8 ps (no endpoint misses); r15: -290.3 ps | r17, b6d2bc0; r15, 139e11d |
-| setup WNS / TNS at SS after the tree, after global route | 0 | -28.1 ps / -0.08 ns, -69.3 ps / -0.21 ns; r15: -311.6 / -640 ns, -365.2 / -815 ns | r17, b6d2bc0; r15, 139e11d |
-| setup WNS / TNS at SS, routed, after the ECO | 0 | **-8.1 ps / -0.008 ns** at 1 endpoint (routed -21.8 ps before the ECO's 8 setup swaps); r15: -349.9 ps | r17, b6d2bc0; r15, 139e11d |
-| hold WNS, worst of SS and FF, routed, after the ECO | 0 or better | +5.9 ps after 3 swaps | r17, b6d2bc0 |
-| sign-off timing, every mode and corner | no negative slack | r18: **setup -1.7 ps at SS in func, capture and bist, 1 endpoint** (`u_gradcov/diff_p[12]_reg`), hold +4.3 ps at FF. r17: **setup -8.1 ps at SS in func and bist, 1 endpoint** (lane 0's clock-gate enable); capture +3.1 ps, TT +191.1 ps, FF +256.7 ps; hold worst +5.9 ps at FF; no port miss | r18, 3647190; r17, b6d2bc0 |
-| max slew, capacitance (electrical) | within Liberty limits | pass, worst slew 0.305 ns at SS (r17: **0.514 ns at 81 pins** of one tie net in lane 0) | r18, 3647190; r17, b6d2bc0 |
-| clock-pin slew (clocks) | at most 60 ps | **65.4 ps at TT at 1 of 28,241 pins**; port registers and insertion pass | r17, b6d2bc0 |
-| outline | 4:1 strip, 54% utilization, die at most 74,745 um2 | 53.9% of the core; **die 562.464 x 142.560 um (80,185 um2)**, because the cells fill 56.7% of the frozen core (t16f) | r17, b6d2bc0; t16f |
-| global route overflow | none | 0 | r17, b6d2bc0 |
-| detailed route | no violation | none (47 min 44 s at 12 threads, 35.3 GB peak) | r17, b6d2bc0 |
-| DRC (rule deck) | no class beyond a stock block's | pass | r17, b6d2bc0 |
-| LVS | pass | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | r17, b6d2bc0 |
-| static IR drop | at most 2.4% (3% at 1.25 times the load) | VSS 2.26%, VDD 1.24% (r17: 2.28% and 0.96% at 161 mW) | r18, 3647190; r17, b6d2bc0 |
-| clock insertion delay (core_clk), global skew | measured | 396.0 / 447.1 / 492.0 ps, 96.0 ps | r17 own check, b6d2bc0 |
-| port registers against the mean clock arrival | within 5% of the period (47.2 ps) | **+52.4 ps, 29 of 126 core_clk port registers outside** (r17: +20.9 ps, all inside) | r18 own check, 3647190; r17, b6d2bc0 |
-| scan chains | 20, within 8 flops, hops at most 40 um | 20 of 1,403 to 1,405, longest hop 35.9 um | r17 own check, b6d2bc0 |
-| scan shift through every chain | all pass | 20 of 20 on the final netlist, 1,661 shift cycles | r17 own check, b6d2bc0 |
-| no control output unknown after reset (four-state) | pass | pass on the final netlist | r17 own check, b6d2bc0 |
-| SLVT share | at most 35% | 22.71% of standard cells | r17 own check, b6d2bc0 |
-| clock-domain crossings | every crossing listed and its scheme met | pass, 17 of 17 | r17, b6d2bc0 |
-| hand-off views | built and read back | GDS, LEF, netlists, SPEF, Liberty at SS and FF, SDC of four modes: every read-back passes; model against netlist within 5.9 ps | r17's database, `make handoff` |
-| CI (`.ci/run`, empty HOME) | about 20 minutes | 19.9 min on 3618ef4, 19.0 min on 3647190 (r14: 32.7 min) | 3618ef4, 3647190 |
+| BIST cycles, all 10 macros | at most 4,000 | 2,566 on the final netlist | r19 own check, 1482255 |
+| BIST per-macro fail flag and first failing address | shown on the gate netlist | both injected faults found | r19 own check, 1482255 |
+| testbench runs | all pass | 16 of 16 (sign-off bench items); gate simulation 22 of 22; solver bench 1,700 systems | r19, 1482255; r15, 139e11d |
+| coverage (lines, branches), mutants | 90% each; 85% and 70% caught | pass; lines 99.09%, branches 97.69%, mutants 96.7% (29 of 30), control mutants 100% (20 of 20) | r19, 1482255 |
+| size (synthesized cells) | at most 460,000 (locked) | 279,833 cells, 38,616 um2 (pass) | r19, 1482255 |
+| placed setup WNS at SS | about -47 ps or better | +0.9 ps (no endpoint misses); r15: -290.3 ps | r19, 1482255; r15, 139e11d |
+| setup WNS / TNS at SS after the tree, after global route | 0 | -0.2 ps / 0, -37.0 ps / -0.42 ns; r15: -311.6 / -640 ns, -365.2 / -815 ns | r19, 1482255; r15, 139e11d |
+| setup WNS / TNS at SS, routed, after the ECO | 0 | +2.1 ps / 0 (routed -15.5 ps before the ECO's 39 setup swaps); r15: -349.9 ps | r19, 1482255; r15, 139e11d |
+| hold WNS, worst of SS and FF, routed, after the ECO | 0 or better | +5.1 ps after 18 hold swaps | r19, 1482255 |
+| sign-off timing, every mode and corner | no negative slack | pass: worst setup +2.1 ps at SS (func, capture, bist), +173.4 ps at TT, +244.8 ps at FF; hold worst +5.1 ps at FF; no port miss. r18: -1.7 ps at SS at 1 endpoint; r17: -8.1 ps at 1 endpoint | r19, 1482255; r18, 3647190; r17, b6d2bc0 |
+| max slew, capacitance (electrical) | within Liberty limits | pass, worst slew 0.303 ns at SS (r17: **0.514 ns at 81 pins** of one tie net in lane 0) | r19, 1482255; r17, b6d2bc0 |
+| clock-pin slew (clocks) | at most 60 ps | 51.3 ps at TT, port skew 32.0 ps: every item of the clocks check passes (r17: **65.4 ps at TT at 1 of 28,241 pins**) | r19, 1482255; r17, b6d2bc0 |
+| outline | 4:1 strip, 54% utilization, die at most 74,745 um2 | 54.0% of the core; **die 561.384 x 142.560 um (80,031 um2)**, because the cells fill 56.7% of the frozen core (t16f) | r19, 1482255; t16f |
+| global route overflow | none | 0 | r19, 1482255 |
+| detailed route | no violation | none (44 min 58 s at 12 threads, 35.3 GB peak); the sign-off routing check passes 6 of 6 items | r19, 1482255 |
+| DRC (rule deck) | no class beyond a stock block's | pass | r19, 1482255 |
+| LVS | pass | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | r19, 1482255 |
+| static IR drop | at most 2.4% (3% at 1.25 times the load) | VSS 2.26%, VDD 0.93% at 161 mW (r17: 2.28% and 0.96%) | r19, 1482255; r17, b6d2bc0 |
+| clock insertion delay (core_clk), global skew | measured | 452.9 / 478.7 / 536.3 ps, 83.4 ps | r19 own check, 1482255 |
+| port registers against the mean clock arrival | within 5% of the period (47.2 ps) | +37.2 ps, all 126 core_clk port registers inside (r18: **+52.4 ps, 29 outside**) | r19 own check, 1482255; r18, 3647190 |
+| scan chains | 20, within 8 flops, hops at most 40 um | 20 of 1,403 to 1,405, longest hop 35.8 um | r19 own check, 1482255 |
+| scan shift through every chain | all pass | 20 of 20 on the final netlist, 1,661 shift cycles | r19 own check, 1482255 |
+| no control output unknown after reset (four-state) | pass | pass on the final netlist | r19 own check, 1482255 |
+| SLVT share | at most 35% | 22.52% of standard cells | r19 own check, 1482255 |
+| clock-domain crossings | every crossing listed and its scheme met | pass, 17 of 17 (r18: **failed** `reset/core_rst_n`) | r19, 1482255; r18, 3647190 |
+| hand-off views | built and read back | GDS, LEF, netlists, SPEF, Liberty at SS and FF, SDC of four modes: every read-back passes; model against netlist within 5.9 ps | r19's database, `make handoff` |
+| CI (`.ci/run`, empty HOME) | about 20 minutes | 20.9 min on 0390701 (the code of 1482255 and f147c0e's unit-picture script); 19.9 min on 3618ef4 (r14: 32.7 min) | 0390701, 3618ef4 |
 
-Bold figures miss their target. r18's figures are read from its record (runs/r18_release_run.rst), whose sign-off command had
-not ended when they were written. r17's figures are those of its record (runs/r17_release_run.rst); the
+Bold figures miss their target. r19's figures are those of its record (runs/r19_release_run.rst); the
 rows that name no check of the sign-off command come from the flow's logs and the own checks in that
-run. r15's are in runs/r15_release_run.rst, and the trials t16a to t16f in runs/r16_placement_trials.rst.
+run. r18's and r17's are in runs/r18_release_run.rst and runs/r17_release_run.rst, r15's in
+runs/r15_release_run.rst, and the trials t16a to t16f in runs/r16_placement_trials.rst.
 
 ## What is closed and what is open
 
-Closed in r17: DRC, LVS, grid, IR, power, routing, crossings, equivalence, rtl, gate simulation, structure,
-size, corners, parasitics, placement, macros, constraints, SDC and exceptions, the bench, coverage and
-mutants;
-scan, reset, BIST, SLVT, utilization, clock and chain own checks; no hold or port miss after routing, with
-5.9 ps of hold left; every hand-off view read back. The redesigned solver took the routed setup miss from
--349.9 ps at 5,560 endpoints (r15) to -8.1 ps at one.
+Closed in r19: setup and hold in every mode and corner, crossings, electrical (max slew and capacitance),
+DRC, LVS, grid, IR, power, equivalence, rtl, gate simulation, structure, size, corners, parasitics,
+placement, macros, routing, the bench, coverage and mutants, clocks, constrained, SDC and exceptions;
+the scan, reset, BIST, SLVT, utilization, clock and chain own checks, the port registers among them; every hand-off view read back.
+The redesigned solver took the routed setup miss from -349.9 ps at 5,560 endpoints (r15) to -8.1 ps at
+one (r17), and the fixes after release 1.0 closed that and the others: the lane reset flop fed from the
+synchronized reset (r17's clock-gate miss, r18's crossings failure), one tie cell for every tie load (r17's
+max slew), leaf buffers for far clock pins (r17's clock-pin slew), the setup check in the ECO's hold swaps
+(r18's -1.7 ps) and a clock branch for the port registers (r18's own clock report).
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- **Setup timing.** r17: -8.1 ps at SS in func and bist, at the clock-gating check of lane 0's gate. r18
-  routed the lane reset flop (69658c1) and that path passes; its one miss is -1.7 ps at SS at
-  `u_gradcov/diff_p[12]_reg`, which the ECO's hold pass made RVT without checking the setup at its D pin.
-  c3daa4b adds that check, and on r18's routed database the ECO stage then ends at +2.8 ps setup and
-  +3.3 ps hold (flow SDC); it needs a sign-off run.
-- **Crossings.** r18 failed `reset/core_rst_n`, because 69658c1 fed the lanes' reset flops from the
-  synchronizer's first stage. 37088fc feeds them from its output. On t19, a trial of 3618ef4 to global
-  route, every item of `signoff run --only crossings` passes, so the pending row is removed; a routed run
-  has not yet checked it.
-- **Clock-pin slew and port registers.** r17 had 65.4 ps against 60 ps at TT at one core_clk pin 83 um from
-  its driver. r18 routed leaf buffers for every clock pin over 40 um from its driver (3647190); the
-  sign-off clocks check never reported for r18, whose command the session's stop ended. r18's own clock report fails: 29 output
-  port registers at the east edge arrive up to +52.4 ps from the core_clk mean, against 47.2 ps.
-  57dea49 gives the port registers a clock branch of their own; at r18's detailed placement the report then
-  passes (+42.8 ps). In t19 (3618ef4 to global route, every change of this session) the report passes at
-  +37.2 ps, and global route after repair ends at -37.0 ps, -0.42 ns, hold +9.9 ps, overflow 0 (r18:
-  -38.2 ps, -0.22 ns). Not yet routed.
-- **Die area.** 80,185 um2 against the 74,745 um2 goal. The redesigned solver's cells fill 56.7% of the
-  frozen core at detailed placement after three changes that cut its area with no change of result, so
-  the floorplan builds a larger 4:1 core at 54%. Three attempts have missed this target.
+- **Die area.** 80,031 um2 against the 74,745 um2 goal (r19). The redesigned solver's cells fill 56.7% of
+  the frozen core at detailed placement after three changes that cut its area with no change of result,
+  so the floorplan builds a larger 4:1 core at 54%. Three attempts have missed this target.
 - **Narrow tables.** With a kernel table that gives weight to about three taps and regularization 1, a flat
   field is not reproduced by the new solve or by r14's (review finding R8).
 - **Mutants.** 29 of 30 are caught. Survivor 24, the redundant term of the frame flush condition, was
   found redundant in r03, but the check leaves it as a survivor rather than a proved equivalent.
+- **`signoff run --release`** has not been run on any build. It needs a full run of its own (about three
+  hours), and it cannot pass while the die-area row stands.
 
 ## RTL freeze
 
@@ -162,8 +140,8 @@ from a report, a review finding or a failing test, and names it in its commit. C
   The gate still opens from the second cycle of a reset, and now closes one cycle after its release.
   Reason: r18's crossings check (`reset/core_rst_n`: stage 1 of u_core_reset feeds the four lanes'
   `reset_open` registers). On the floorplan database of this RTL, `signoff run --only crossings` passes
-  19 of 19 items; the bench, coverage and mutants results are in the commit. It has not been through a
-  routed run.
+  19 of 19 items; the bench, coverage and mutants results are in the commit. In r19, its first routed
+  run, the crossings check passes 17 of 17 items and the sign-off bench 16 of 16.
 
 ## Use
 
@@ -211,8 +189,9 @@ four lanes and 8 at five, which the bench reports; `scripts/assert_bench.sh` run
 frame_edges as a bad input. The coverage tool does not count the arms of that conditional, so this gap
 did not show in its figures.
 
-Release 1.0 is commit b6d2bc0. Its release run r17, hand-off views and figures are in
-runs/r17_release_run.rst. `signoff run --release` has not been run on it (see the top of this file).
+Release 1.1 is commit 1482255. Its release run r19, hand-off views and figures are in
+runs/r19_release_run.rst. Release 1.0 is commit b6d2bc0, with run r17 in runs/r17_release_run.rst.
+`signoff run --release` has not been run on either (see the top of this file).
 
 The project needs these tools on the machine: `signoff` (the project's sign-off command), Yosys with
 `read_slang`, OpenROAD, KLayout with its Python module, Verilator, Icarus Verilog, Python 3 with NumPy, and
