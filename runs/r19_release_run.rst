@@ -179,7 +179,7 @@ What it decided
 
 * Every check of the sign-off command passes every item except the die-area goal. The verdict is FAIL
   only because the rows ``huckaback_skr:slack`` and ``huckaback_skr:clocks`` still stood in 1482255;
-  both are removed after this run, so the same build would now read OPEN on the die area alone.
+  both are removed after this run. No sign-off run has been made since with them removed.
 * The fixes after release 1.0 are all through a routed run: the lane reset flop (69658c1, 37088fc),
   a tie cell for every tie load (bbeb41c), leaf buffers for far clock pins (3647190), the setup check of
   the ECO's hold swaps (c3daa4b) and the port registers' clock branches (57dea49).
