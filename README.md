@@ -65,7 +65,7 @@ Release 1.1 carries the fixes of all three runs' misses.
 | SLVT share | at most 35% | 22.52% of standard cells | r19 own check, 1482255 |
 | clock-domain crossings | every crossing listed and its scheme met | pass, 17 of 17 (r18: **failed** `reset/core_rst_n`) | r19, 1482255; r18, 3647190 |
 | hand-off views | built and read back | GDS, LEF, netlists, SPEF, Liberty at SS and FF, SDC of four modes: every read-back passes; model against netlist within 5.9 ps | r19's database, `make handoff` |
-| CI (`.ci/run`, empty HOME) | about 20 minutes | 20.9 min on 0390701 (the code of 1482255 and f147c0e's unit-picture script); 19.9 min on 3618ef4 (r14: 32.7 min) | 0390701, 3618ef4 |
+| CI (`.ci/run`, empty HOME) | about 20 minutes | 20.9 min on 0390701 (the code of 1482255 and f147c0e's unit-picture script), 21.8 min on 6b086c7; 19.9 min on 3618ef4 (r14: 32.7 min) | 0390701, 6b086c7, 3618ef4 |
 
 Bold figures miss their target. r19's figures are those of its record (runs/r19_release_run.rst); the
 rows that name no check of the sign-off command come from the flow's logs and the own checks in that
