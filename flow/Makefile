@@ -36,7 +36,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth floorplan scan place stitch detail cts groute droute eco final gds handoff ci check check-bad early clean FORCE
+.PHONY: all synth floorplan scan place stitch detail cts groute droute eco mesh final gds handoff ci check check-bad early clean FORCE
 all: detail
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -49,6 +49,7 @@ cts: $(BUILD_DIR)/cts.odb
 groute: $(BUILD_DIR)/groute.odb
 droute: $(BUILD_DIR)/droute.odb
 eco: $(BUILD_DIR)/eco.odb
+mesh: $(BUILD_DIR)/mesh.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -128,8 +129,18 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/extract.log $(FLOW)/extract.tcl
 	$(OPENROAD) -log $(BUILD_DIR)/eco.log $(FLOW)/eco.tcl
 
+# MESH SHARE
+# West of the line buffers, VSS takes the M9 straps that lie under no VDD
+# bump pad (flow/mesh.py). M9 carries no signal, so this touches no routing.
+$(BUILD_DIR)/mesh.stamp: $(BUILD_DIR)/eco.odb $(FLOW)/mesh.py FORCE
+	$(call stamp,)
+
+$(BUILD_DIR)/mesh.odb: $(BUILD_DIR)/mesh.stamp
+	MESH_IN=$(BUILD_DIR)/eco.odb MESH_OUT=$@ MESH_REPORT=$(BUILD_DIR)/mesh.rpt \
+	  openroad -python -no_init -exit $(FLOW)/mesh.py > $(BUILD_DIR)/mesh.log 2>&1 || { tail -20 $(BUILD_DIR)/mesh.log; exit 1; }
+
 # FILL AND FINAL DATABASE
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.odb $(FLOW)/final.tcl $(SETUP) $(FLOW_SDC) FORCE
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/mesh.odb $(FLOW)/final.tcl $(SETUP) $(FLOW_SDC) FORCE
 	$(call stamp,)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.stamp

@@ -1,5 +1,5 @@
 source $::env(FLOW)/setup.tcl
-read_db $build/eco.odb
+read_db $build/mesh.odb
 
 # FILL
 # Filler closes the rows. Decap is left out: its cells were not placed before
