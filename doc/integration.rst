@@ -102,8 +102,8 @@ tck)
 ``ctrl_rst_n``                      1     south   M5      x = 187.308
 ``core_clk``                        1     south   M5      x = 281.052
 ``core_rst_n``                      1     south   M5      x = 281.628
-``VDD``, ``VSS``                    100   over    M9      the M9 straps of the mesh
-                                    each  core
+``VDD``, ``VSS``                    108,  over    M8, M9  the M8 and M9 straps of the mesh
+                                    124   core
 ==================================  ====  ======  ======  ===========================
 
 Each ``scan_out[n]`` stands 0.192 um east of its ``scan_in[n]``. The positions follow the placement of
@@ -150,40 +150,41 @@ Supplies
 
 ``VDD`` and ``VSS`` are the M9 straps of the block's mesh, which the chip reaches from above. The cell
 rails on M1 and M2 reach upright M7 straps 0.544 um wide every 10.8 um, and these reach a mesh on M8 and
-M9 with straps 2 um wide every 6 um for each rail and 1 um gaps: 93 M9 and 23 M8 straps of each rail in
-r21's hand-off LEF (as in r19's and r20's). Each SRAM is reached by short M5 straps over it, from its M4
-supply bars to the M8 mesh.
+M9 of straps 2 um wide with 1 um gaps, a strap every 3 um, alternately VDD and VSS. West of the line
+buffers' east end (x = 75 um), the M9 straps that lie under no VDD bump pad are VSS, since the six
+line-buffer SRAMs draw 12 mW in the north-west corner, where the bump array puts a VDD bump and the
+nearest VSS bumps stand 65 um away. That gives VDD 85 and VSS 101 M9 straps, and each rail 23 M8 straps
+(r22's hand-off LEF: 23 M8 and 85 M9 strap shapes for VDD, 23 and 101 for VSS). Each SRAM is reached by short M5 straps over it, from its M4 supply bars to the M8 mesh.
 
 The chip feeds the block from one bump array on a 50 um pitch over it, from (25, 25) um, which VDD and
 VSS share as a checkerboard: the bump in column i and row j (counted from 0 at the south-west) is VDD when
-i + j is even and VSS when it is odd. Over r21's die that is 11 columns of 3 rows, 17 VDD and 16 VSS
+i + j is even and VSS when it is odd. Over the die that is 11 columns of 3 rows, 17 VDD and 16 VSS
 bumps, each a 16 um pad over the M9 straps of its rail (the feed points that ``make bump-sources`` wrote
-from r21's final database, the same as r20's). The IR analysis takes these feed points and each SRAM at 2
+from r22's final database, the same as r21's). The IR analysis takes these feed points and each SRAM at 2
 mW (20 mW for the ten), because the SRAM model has no power of its own. The limit is 3% at 1.25 times the
 workload's power, which is 2.4% at the workload's own power.
 
-VSS misses the limit on this array. The figures below are the sign-off command's IR check, run alone
-(``signoff run --only ir``) on r21's final database. Its worst VSS point is the clock buffer of line
-buffer 0's SRAM at (11.772, 140.94) um, in the north-west corner, 65 and 67 um from the nearest VSS bumps
-at (75, 125) and (25, 75) um, where a VDD bump stands 21 um away at (25, 125) um. r19's figures came from
-33 VDD and 22 VSS bumps on two arrays, about twice the bumps of the shared array.
+The figures below are the sign-off command's IR check (``signoff run --only ir``) on r22's final
+database, which passes both rails. The worst VSS point is still the clock buffer of line buffer 0's SRAM
+at (11.772, 140.94) um, in the north-west corner, 65 and 67 um from the nearest VSS bumps at (75, 125) and
+(25, 75) um; the worst VDD point is the clock buffer of line buffer 5's SRAM at (63.99, 141.21) um. On
+r21's mesh, with the M9 straps shared equally, VSS missed. r19's figures came from 33 VDD and 22 VSS
+bumps on two arrays, about twice the bumps of the shared array, and are no longer a basis.
 
 =====  ========================  ====================  ===================  ===========================
 rail   at the workload           at 1.25 times         share of the 3%      source
 =====  ========================  ====================  ===================  ===========================
-VSS    **2.43% (17.0 mV)**       **3.03%**             101%                 r21, sign-off IR, 16 bumps
-VDD    1.51% (10.6 mV)           1.89%                 63%                  r21, sign-off IR, 17 bumps
-VSS    2.26% (15.8 mV)           2.83%                 94%                  r19, sign-off IR, 22 bumps
-VDD    0.93% (6.5 mV)            1.16%                 39%                  r19, sign-off IR, 33 bumps
+VSS    2.09% (14.6 mV)           2.61%                 87%                  r22, sign-off IR, 16 bumps
+VDD    1.64% (11.5 mV)           2.05%                 68%                  r22, sign-off IR, 17 bumps
+VSS    **2.43% (17.0 mV)**       **3.03%**             101%                 r21, sign-off IR, equal M9
+VDD    1.51% (10.6 mV)           1.89%                 63%                  r21, sign-off IR, equal M9
 =====  ========================  ====================  ===================  ===========================
 
 All of these are estimates. The drop at 1.25 times is the workload's drop scaled in proportion, and the
-SRAM power is assumed. The mesh cannot take more metal on M8 and M9: each carries 2 um straps of each
-rail every 6 um, 2 um being the layers' maximum width, and the rule deck asks 1 um between M8 edges 1 um
-long or more (M8.S.8), so no strap width packs the layer more densely. The M7 straps are 0.544 um wide,
-the widest that M7's width table allows. A mesh with two VSS straps for every VDD strap on M8 and M9 was
-built on a copy of r21's final database, but its IR run was stopped for the machine's memory before it
-reported, so it gives no figure.
+SRAM power is assumed. The mesh cannot take more metal on M8 and M9: each carries 2 um straps, 2 um being
+the layers' maximum width, and the rule deck asks 1 um between M8 edges 1 um long or more (M8.S.8), so no
+strap width packs the layer more densely. The M7 straps are 0.544 um wide, the widest that M7's width
+table allows.
 
 Floorplan and neighbours
 ------------------------

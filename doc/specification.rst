@@ -541,7 +541,8 @@ edges.
   taps. SRAM clock pins join the register tree.
 * Power. Cell rails on M1 and M2, joined by via stacks to M7 straps every 10.8 um and a mesh on M8 and
   M9 with a 2 um strap of each rail every 6 um (1 um gaps), and short M5 straps over every macro to
-  reach its M4 pins. Signals use M1 to M7. The IR check takes its sources at one bump array on
+  reach its M4 pins. West of the line buffers' east end, the M9 straps under no VDD bump pad are VSS,
+  since the line-buffer SRAMs stand near a VDD bump and 65 um from the nearest VSS bumps. Signals use M1 to M7. The IR check takes its sources at one bump array on
   a 50 um pitch over the block, from (25, 25) um, shared by the rails as a checkerboard (VDD where the
   column and row numbers add up to an even number), and each SRAM at 2 mW. The limit is 3% at 1.25 times the full-load
   workload, which is 2.4% at the workload's own power.
