@@ -4,14 +4,15 @@ Integration notes
 Huckaback-SKR is one flat block, ``huckaback_skr`` at ``LANES`` = 4, in a 4:1 strip of
 562.032 x 142.560 um (80,124 um2) with the noise-reduction block to the north and the compositor to the
 south. These notes are for the chip team that places it in the ISP. Every figure names the run it comes
-from: r21 is the newest layout (commit 9b0cfce), r19 the release run of release 1.1 (commit 1482255) and
+from: r22 is the newest layout (commit 24978d5: r21's placement and routing with the M9 share over the
+line buffers), r19 the release run of release 1.1 (commit 1482255) and
 r17 that of release 1.0 (commit b6d2bc0). The ports, registers and test registers are specified in "Huckaback-SKR interface", the test procedures in
 "Huckaback-SKR test" and the scan chains in "Huckaback-SKR scan chains".
 
 The outline is larger than the 542.808 x 137.700 um (74,745 um2) at which it was frozen. The redesigned
 solver and the synthesis that keeps its units apart do not fit the frozen core at 54%, so the flow builds
 a 4:1 strip at 54%. The pin sides, layers and order are those of the frozen outline, and the positions
-below are those of r21's hand-off LEF.
+below are those of r22's hand-off LEF (the same as r21's).
 
 Clocks
 ------
@@ -30,11 +31,11 @@ ctrl_clk    3.759 ns      5 ns      117.3 / 121.1 / 165.8 ps               48.4 
 jtag_tck    20 ns         5 ns      179.4 / 182.1 / 193.8 ps               14.5 ps
 ==========  ============  ========  =====================================  ==========
 
-The insertion delays are r21's (the project's clock report on its final database, 27,983, 114 and 175
+The insertion delays are r22's (the project's clock report on its final database, 27,983, 114 and 175
 registers). The uncertainty is 28 ps for setup and 8 ps for hold in every mode. Port budgets count from
 the mean clock arrival at the domain's registers, not from the clock pin, so the chip times these ports
 with the block's clock arriving at that mean. In shift the mean arrivals of the three trees differ by up
-to 375 ps (r21's clock report at SS: core_clk's mean against ctrl_clk's), which the lockup latches of
+to 375 ps (r22's clock report at SS: core_clk's mean against ctrl_clk's), which the lockup latches of
 the chains absorb.
 
 Resets
@@ -79,7 +80,7 @@ access that meets a reset.
 Pins
 ----
 
-The pin map below is r21's hand-off LEF, at the pin centres. ``s_axis_`` and ``m_axis_`` face each other at the same height
+The pin map below is r22's hand-off LEF, at the pin centres. ``s_axis_`` and ``m_axis_`` face each other at the same height
 on the west and east edges, below the SRAM row. Every other signal pin is on the south edge, the test,
 scan and register port in the west third and ``core_clk`` with ``core_rst_n`` at the middle. The north
 edge has no pin. Pins are 0.084 x 0.024 um on M4 (west and east) and 0.024 x 0.084 um or 0.096 um on M5
@@ -140,21 +141,22 @@ ports                                       clock     func       capture    bist
 
 Paths from ``scan_in`` are not timed outside shift: ``scan_en`` is 0 there, the SI pins capture nothing,
 and the constraints hold ``scan_in`` at 0 as the crossing check does. In shift, ``scan_en`` is timed to
-every SE pin and clock-gate test enable (r21: +1,729.8 ps at SS, at lane 3's clock gate). The tester
+every SE pin and clock-gate test enable (r22: +1,729.8 ps at SS, at lane 3's clock gate). The tester
 compares ``scan_out`` only while shifting, so in capture it keeps the flow's 380 ps, and in func and bist
 test mode holds it at 0. The reset rows are the bound on the assertion path from the pin to every flop of
-the domain. r21's sign-off timing found no port miss in any mode or corner.
+the domain. r22's sign-off timing found no port miss in any mode or corner.
 
 Supplies
 --------
 
-``VDD`` and ``VSS`` are the M9 straps of the block's mesh, which the chip reaches from above. The cell
+``VDD`` and ``VSS`` are the M8 and M9 straps of the block's mesh, which the chip reaches from above. The cell
 rails on M1 and M2 reach upright M7 straps 0.544 um wide every 10.8 um, and these reach a mesh on M8 and
 M9 of straps 2 um wide with 1 um gaps, a strap every 3 um, alternately VDD and VSS. West of the line
 buffers' east end (x = 75 um), the M9 straps that lie under no VDD bump pad are VSS, since the six
 line-buffer SRAMs draw 12 mW in the north-west corner, where the bump array puts a VDD bump and the
 nearest VSS bumps stand 65 um away. That gives VDD 85 and VSS 101 M9 straps, and each rail 23 M8 straps
-(r22's hand-off LEF: 23 M8 and 85 M9 strap shapes for VDD, 23 and 101 for VSS). Each SRAM is reached by short M5 straps over it, from its M4 supply bars to the M8 mesh.
+(r22's hand-off LEF: 23 M8 and 85 M9 strap shapes for VDD, 23 and 101 for VSS). Each SRAM is reached by
+short M5 straps over it, from its M4 supply bars to the M8 mesh.
 
 The chip feeds the block from one bump array on a 50 um pitch over it, from (25, 25) um, which VDD and
 VSS share as a checkerboard: the bump in column i and row j (counted from 0 at the south-west) is VDD when
@@ -164,20 +166,16 @@ from r22's final database, the same as r21's). The IR analysis takes these feed 
 mW (20 mW for the ten), because the SRAM model has no power of its own. The limit is 3% at 1.25 times the
 workload's power, which is 2.4% at the workload's own power.
 
-The figures below are the sign-off command's IR check (``signoff run --only ir``) on r22's final
-database, which passes both rails. The worst VSS point is still the clock buffer of line buffer 0's SRAM
+The figures below are the sign-off command's IR check on r22's final database, which passes both rails.
+The worst VSS point is the clock buffer of line buffer 0's SRAM
 at (11.772, 140.94) um, in the north-west corner, 65 and 67 um from the nearest VSS bumps at (75, 125) and
-(25, 75) um; the worst VDD point is the clock buffer of line buffer 5's SRAM at (63.99, 141.21) um. On
-r21's mesh, with the M9 straps shared equally, VSS missed. r19's figures came from 33 VDD and 22 VSS
-bumps on two arrays, about twice the bumps of the shared array, and are no longer a basis.
+(25, 75) um; the worst VDD point is the clock buffer of line buffer 5's SRAM at (63.99, 141.21) um.
 
 =====  ========================  ====================  ===================  ===========================
 rail   at the workload           at 1.25 times         share of the 3%      source
 =====  ========================  ====================  ===================  ===========================
 VSS    2.09% (14.6 mV)           2.61%                 87%                  r22, sign-off IR, 16 bumps
 VDD    1.64% (11.5 mV)           2.05%                 68%                  r22, sign-off IR, 17 bumps
-VSS    **2.43% (17.0 mV)**       **3.03%**             101%                 r21, sign-off IR, equal M9
-VDD    1.51% (10.6 mV)           1.89%                 63%                  r21, sign-off IR, equal M9
 =====  ========================  ====================  ===================  ===========================
 
 All of these are estimates. The drop at 1.25 times is the workload's drop scaled in proportion, and the
@@ -189,10 +187,10 @@ table allows.
 Floorplan and neighbours
 ------------------------
 
-The core is inset 1.08 um from the outline on every side (r21: core 559.872 x 140.400 um). The ten SRAMs
+The core is inset 1.08 um from the outline on every side (r22: core 559.872 x 140.400 um). The ten SRAMs
 stand against the north edge, from y = 99.456 to 141.456 um, 1.10 um inside the outline: six line buffers
 in mirrored pairs at the west end (x = 1.08 to 75.00 um) and one table in each lane slice, at x = 142.40,
-260.55, 378.70 and 497.18 um (r21). Inside the block each SRAM has a halo of 1.08 um without rows or
+260.55, 378.70 and 497.18 um (r22). Inside the block each SRAM has a halo of 1.08 um without rows or
 taps, and soft placement keep-outs cover the seven pin channels between the SRAMs and their logic.
 
 The block defines no routing blockage of its own, because it uses every layer over its whole area.

@@ -9,9 +9,9 @@ BIST start and TDO flops and the first stage of every synchronizer.
 
 The test port and the BIST are described from the RTL (``skr_tap`` and ``skr_bist``, unchanged since the
 RTL freeze), at ``LANES`` = 4. The BIST cycle count comes from the gate simulation of the final netlist
-of run r21 (r20, r19 and r17 gave the same count; r19 and r17 are the runs of releases 1.1 and 1.0). The chains are
+of run r22 (r21, r20, r19 and r17 gave the same count; r19 and r17 are the runs of releases 1.1 and 1.0). The chains are
 given in the scan chain description ("Huckaback-SKR scan chains"), which a script generates from a final
-database, at present that of r21. Ports and registers of the block are specified
+database, at present that of r22. Ports and registers of the block are specified
 in "Huckaback-SKR interface".
 
 Test port
@@ -190,7 +190,7 @@ bit 92 and its address at [100:93].
 Run time
 ~~~~~~~~
 
-The gate simulation of r21's final netlist (the project's own BIST check; r20's, r19's and r17's gave the same) counts 2,566 ``core_clk``
+The gate simulation of r22's final netlist (the project's own BIST check; r21's, r20's, r19's and r17's gave the same) counts 2,566 ``core_clk``
 cycles from the core edge that sees the synchronized start level rise to the edge that sees done, in a
 clean run and in runs with a stuck-at 0 at 0x35 in macro 2 and a stuck-at 1 at 0xC4 in macro 9. Each fault
 was reported in its own macro alone, at its address. The RTL gives the same count: 2 cycles to take the
@@ -248,7 +248,7 @@ Shift and capture
 ~~~~~~~~~~~~~~~~~
 
 Shift runs with ``scan_en`` 1 and all three clocks pulsed together at up to 200 MHz. TCK must pulse too,
-because some chains (two in r21, chains 18 and 19) hold the shift stages of the test port's data registers. A load takes as
+because some chains (two in r22, chains 18 and 19) hold the shift stages of the test port's data registers. A load takes as
 many cycles as the longest chain has cells. Capture runs with ``scan_en`` 0 at the functional periods. The
 clocks are asynchronous in capture, so a pattern pulses one clock domain only, or the flops that capture
 from another domain are masked.
