@@ -40,6 +40,7 @@ t19    3618ef4 to global route              global route        -37.0     -0.42 
 r19    release 1.1 at 1482255               sign-off command    +2.1      0           +5.1 ps   0         0     54% of core
 r20    four repairs at 2a3c6d2              sign-off command    -10.3     -0.01       +5.2 ps   0         0     54% of core
 r21    r20 with a clock-side ECO, 9b0cfce   sign-off command    +2.4      0           +5.2 ps   0         0     54% of core
+r22    r21 with the M9 share, 24978d5       sign-off command    +2.4      0           +5.2 ps   0         0     54% of core
 =====  ===================================  ==================  ========  ==========  ========  ========  ====  ===============
 
 Placed figures before the tree use ideal clocks; from the tree on, clocks are propagated. r05's removal of
@@ -84,3 +85,6 @@ r21's slack is the sign-off command's at SS (the flow's after its ECO stage give
 endpoint and -16.7 ps only at its own chain-start budget, which no sign-off mode has), hold the worst of
 every mode and corner (FF), and its utilization the own check's 53.9%; IR was judged by ``signoff run
 --only ir`` on the same database (runs/r21_repair_run).
+r22 is r21's database up to the ECO with the mesh stage after it, which changes M9 and its vias alone;
+its slack, hold and utilization are r21's, from its own sign-off command and own checks, and its IR check
+passes (runs/r22_mesh_run).

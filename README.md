@@ -7,26 +7,29 @@ gradient covariance. The block is one flat level in ASAP7 with its core clock at
 256x32 SRAMs (six line buffers and one kernel-profile table in each of four lanes), a register port on its own
 clock and an IEEE 1149.1 test port with memory BIST and scan.
 
-![Final database of run r21, every cell coloured by its RTL unit](doc/layout.png)
+![Final database of run r22, every cell coloured by its RTL unit](doc/layout.png)
 
-The picture is r21's final database, every cell coloured by the RTL unit it serves (`make unit-picture`):
+The picture is r22's final database (the same placement as r21's), every cell coloured by the RTL unit it serves (`make unit-picture`):
 the six line buffers at the north-west, the front end below them (gradient and covariance unit in brown),
 and the four lanes in blue, green, red and purple, each with its solver (darkest), moment accumulator,
 refinement and steering, weight unit, job logic and table SRAM against the north edge. Pins are magenta.
 
-**The design is not signed off.** The newest layout is run r21 (commit 9b0cfce, runs/r21_repair_run.rst).
-It carries four repairs made after release 1.1: `m_axis_tvalid` no longer waits for `m_axis_tready`, each
-domain takes its reset from its synchronizer's second stage with the raw pin only at the three port gates,
-the IR check is fed from one 50 um bump array shared by VDD and VSS, and `scan_en` is timed with its 2.25
-ns budget in shift. Its constraints hold `scan_in` at 0 outside shift, and its ECO stage mends a setup
-miss on the clock side where the data cells are all SLVT. Its sign-off command (`make signoff` in a clean
-clone with `SIGNOFF_ARGS=--record`) had passed 20 checks when it was stopped to land the session's work,
-and its slack check passes every timing item: setup +2.4 ps at SS (r20: -10.3 ps), hold +5.2 ps, shift
-+1,729.8 ps with `scan_en` timed, and no port miss. The slack check says FAIL only because the pending
-row for r20's setup miss had nothing left under it, and that row is removed. IR, constrained,
-exceptions, clocks, sdc, routing and the goals had not reported, so there is no verdict and
-`runs/signoff.csv` is still r19's. Run alone on the same database, the IR check finds VSS 2.43% against
-2.4%, a miss, and VDD 1.51%. Every own check passes on r21, and every hand-off view reads back.
+**The design is not signed off.** The newest layout is run r22 (commit 24978d5, runs/r22_mesh_run.rst):
+r21's layout of 9b0cfce with a stage after the ECO that gives VSS the M9 straps over the line buffers that
+lie under no VDD bump pad, which mends r21's VSS IR miss. It carries four repairs made after release 1.1:
+`m_axis_tvalid` no longer waits for `m_axis_tready`, each domain takes its reset from its synchronizer's
+second stage with the raw pin only at the three port gates, the IR check is fed from one 50 um bump array
+shared by VDD and VSS, and `scan_en` is timed with its 2.25 ns budget in shift. Its constraints hold
+`scan_in` at 0 outside shift, and its ECO stage mends a setup miss on the clock side where the data cells
+are all SLVT. Its sign-off command (`make signoff` in the clone of r21's build with
+`SIGNOFF_ARGS=--record`, 4 h 9 min) ended **SIGNOFF FAIL** with 26 checks passed, goals open on the
+die-area row and one failure: the IR check's drops pass (VSS 2.09%, VDD 1.64%, against 2.4%), but its
+third item fails because the pending row written for r21's IR miss, which the command read when it
+started, had nothing left under it. That row is removed (7ae08b7), and the IR check run alone with the
+list of this commit passes 2 of 2 items. Slack passes 81 of 81 items (setup +2.4 ps at SS, hold +5.2 ps,
+shift +1,729.8 ps with `scan_en` timed, no port miss), and clocks, constrained, sdc, exceptions and
+routing, which r21's stopped run never reached, pass. `runs/signoff.csv` is r22's. Every own check
+passes on r22, and every hand-off view reads back.
 
 Release 1.1 is commit 1482255 (run r19, runs/r19_release_run.rst). Its sign-off command passed every item
 except the die-area goal, and its slack and clocks checks were marked FAIL only on stale pending rows.
@@ -39,73 +42,69 @@ it cannot pass while the die-area row stands.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| output rate (workload, 512-pixel rows) | at least 62.2 Mpixel/s | 66.28 Mpixel/s | r21's sign-off bench, 9b0cfce; r19, 1482255 |
+| output rate (workload, 512-pixel rows) | at least 62.2 Mpixel/s | 66.28 Mpixel/s | r22's sign-off bench, 24978d5; r19, 1482255 |
 | fit error against the double-precision fit (textured frame) | no worse than r14's solve (1 LSB, mean 0.113 LSB) | 1 LSB, 0.084 LSB | model, 8702b82 |
-| BIST cycles, all 10 macros | at most 4,000 | 2,566 on the final netlist | r21 own check, 9b0cfce |
-| BIST per-macro fail flag and first failing address | shown on the gate netlist | both injected faults found | r21 own check, 9b0cfce |
-| testbench runs | all pass | 17 of 17 (sign-off bench items, tvalid_first among them); gate simulation 24 of 24; `scripts/assert_bench.sh` 13 of 13 at four and at five lanes with reset_race (CI on ee717ca); solver bench 1,700 systems | r21, 9b0cfce; CI, ee717ca; r15, 139e11d |
-| coverage (lines, branches), mutants | 90% each; 85% and 70% caught | pass (3 of 3 items); mutants pass with 29 of 30 caught (survivor 24); r19: lines 99.09%, branches 97.69% | r21, 9b0cfce; r19, 1482255 |
-| size (synthesized cells) | at most 460,000 (locked) | pass (2 of 2 items); the flow's synthesis gave 280,301 cells, 38,638 um2 | r21, 9b0cfce |
-| placed setup WNS at SS | about -47 ps or better | -1.3 ps (r19: +0.9 ps); r15: -290.3 ps | r21, 9b0cfce; r19, 1482255; r15, 139e11d |
-| setup WNS / TNS at SS after the tree, after global route | 0 | -18.1 ps / -0.08 ns, -76.7 ps / -0.43 ns (the flow's own chain-start budget; r19: -0.2 ps / 0, -37.0 ps / -0.42 ns); r15: -311.6 / -640 ns, -365.2 / -815 ns | r21, 9b0cfce; r19, 1482255; r15, 139e11d |
-| setup WNS / TNS at SS, routed, after the ECO | 0 | **-16.7 ps / -0.02 ns** at the flow's own chain-start budget, which no sign-off mode has; every functional endpoint meets it (routed -31.5 ps before the ECO's 11 data swaps and 3 clock-buffer swaps, which took lane 2's `u_weight.diag_x[19]_reg` from -10.3 to +10.7 ps); r19: +2.1 ps / 0 | r21, 9b0cfce; r19, 1482255 |
-| hold WNS, worst of SS and FF, routed, after the ECO | 0 or better | +5.2 ps after 22 hold swaps (r19: +5.1 ps) | r21, 9b0cfce; r19, 1482255 |
-| sign-off timing, every mode and corner | no negative slack | pass: setup +2.4 ps at SS (func, capture, bist; lane 3's `u_moments.pixel_low[21]_reg`), +184.1 ps at TT, +238.1 ps at FF; shift +1,729.8 ps at SS with `scan_en` timed; hold +5.2 ps at FF, +5.3 ps at SS; no port miss. r20: **-10.3 ps at SS at 1 endpoint**; r19: +2.1 ps | r21, 9b0cfce; r20, 2a3c6d2; r19, 1482255 |
-| max slew, capacitance (electrical) | within Liberty limits | pass, 25 of 25 items (r17: **0.514 ns at 81 pins** of one tie net in lane 0) | r21, 9b0cfce; r17, b6d2bc0 |
-| clock-pin slew (clocks) | at most 60 ps | not reported in r21 or r20 (their sign-off commands were stopped first); r19: 51.3 ps at TT, port skew 32.0 ps, every item passes (r17: **65.4 ps at TT at 1 of 28,241 pins**) | r19, 1482255; r17, b6d2bc0 |
-| outline | 4:1 strip, 54% utilization, die at most 74,745 um2 | 53.9% of the core; **die 562.032 x 142.560 um (80,124 um2)**, because the cells fill 56.7% of the frozen core (t16f) | r21, 9b0cfce; t16f |
-| global route overflow | none | 0 | r21, 9b0cfce |
-| detailed route | no violation | none (58 min 57 s at 12 threads, 34.8 GB peak) (the sign-off routing check had not reported when the command was stopped; r19: 6 of 6) | r21, 9b0cfce |
-| DRC (rule deck) | no class beyond a stock block's | pass | r21, 9b0cfce |
-| LVS | pass | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | r21, 9b0cfce |
-| static IR drop | at most 2.4% (3% at 1.25 times the load) | on the shared 50 um array (17 VDD, 16 VSS bumps): **VSS 2.43% (17.0 mV)** at the north-west corner, VDD 1.51% (10.6 mV), by `signoff run --only ir` on r21's database; r19 with 55 bumps: VSS 2.26%, VDD 0.93% | r21, 9b0cfce; r19, 1482255 |
-| clock insertion delay (core_clk), global skew | measured | 477.3 / 496.3 / 543.5 ps, 66.3 ps | r21 own check, 9b0cfce |
-| port registers against the mean clock arrival | within 5% of the period (47.2 ps) | +31.1 ps, all 125 core_clk port registers inside (r18: **+52.4 ps, 29 outside**) | r21 own check, 9b0cfce; r18, 3647190 |
-| scan chains | 20, within 8 flops, hops at most 40 um | 20 of 1,403 to 1,405, longest hop 35.9 um | r21 own check, 9b0cfce |
-| scan shift through every chain | all pass | 20 of 20 on the final netlist, 1,661 shift cycles | r21 own check, 9b0cfce |
-| no control output unknown after reset (four-state) | pass | pass on the final netlist | r21 own check, 9b0cfce |
-| SLVT share | at most 35% | 22.39% of standard cells | r21 own check, 9b0cfce |
-| clock-domain crossings | every crossing listed and its scheme met | pass, 19 of 19; the raw reset pins reach only the synchronizer stages in func and bist (r18: **failed** `reset/core_rst_n`) | r21, 9b0cfce; r18, 3647190 |
-| hand-off views | built and read back | GDS, LEF, netlists, SPEF, Liberty at SS and FF, SDC of four modes (shift with `scan_en`'s 2.25 ns, `scan_in` held at 0 outside shift): every read-back passes; model against netlist within 5.4 ps | r21's database, `make handoff` |
-| CI (`.ci/run`, empty HOME) | about 20 minutes | pass in 29.2 min on ee717ca, alone on the machine; not run on the later commits, which change the ECO stage (which CI does not run), add a retired script outside the build, and change the pending list, the run records and documents (`signoff lock` and `--only lock` pass on 90860d1); 21.8 min on 6b086c7 | ee717ca; 6b086c7 |
+| BIST cycles, all 10 macros | at most 4,000 | 2,566 on the final netlist | r22 own check, 24978d5 |
+| BIST per-macro fail flag and first failing address | shown on the gate netlist | both injected faults found | r22 own check, 24978d5 |
+| testbench runs | all pass | 17 of 17 (sign-off bench items, tvalid_first among them); gate simulation 24 of 24; `scripts/assert_bench.sh` 13 of 13 at four and at five lanes with reset_race (CI on ee717ca); solver bench 1,700 systems | r22, 24978d5; CI, ee717ca; r15, 139e11d |
+| coverage (lines, branches), mutants | 90% each; 85% and 70% caught | pass (3 of 3 items); mutants pass with 29 of 30 caught (survivor 24); r19: lines 99.09%, branches 97.69% | r22, 24978d5; r19, 1482255 |
+| size (synthesized cells) | at most 460,000 (locked) | pass (2 of 2 items); the flow's synthesis gave 280,301 cells, 38,638 um2 | r22, 24978d5 (r21's synthesis) |
+| placed setup WNS at SS | about -47 ps or better | -1.3 ps (r19: +0.9 ps); r15: -290.3 ps | r21, 9b0cfce (r22 takes these stages from r21); r19, 1482255; r15, 139e11d |
+| setup WNS / TNS at SS after the tree, after global route | 0 | -18.1 ps / -0.08 ns, -76.7 ps / -0.43 ns (the flow's own chain-start budget; r19: -0.2 ps / 0, -37.0 ps / -0.42 ns); r15: -311.6 / -640 ns, -365.2 / -815 ns | r21, 9b0cfce (r22 takes these stages from r21); r19, 1482255; r15, 139e11d |
+| setup WNS / TNS at SS, routed, after the ECO | 0 | **-16.7 ps / -0.02 ns** at the flow's own chain-start budget, which no sign-off mode has; every functional endpoint meets it (routed -31.5 ps before the ECO's 11 data swaps and 3 clock-buffer swaps, which took lane 2's `u_weight.diag_x[19]_reg` from -10.3 to +10.7 ps); r19: +2.1 ps / 0 | r21, 9b0cfce (r22 takes these stages from r21); r19, 1482255 |
+| hold WNS, worst of SS and FF, routed, after the ECO | 0 or better | +5.2 ps after 22 hold swaps (r19: +5.1 ps) | r21, 9b0cfce (r22 takes these stages from r21); r19, 1482255 |
+| sign-off timing, every mode and corner | no negative slack | pass (81 of 81 items): setup +2.4 ps at SS (func, capture, bist; lane 3's `u_moments.pixel_low[21]_reg`), +184.1 ps at TT, +238.1 ps at FF; shift +1,729.8 ps at SS with `scan_en` timed; hold +5.2 ps at FF, +5.3 ps at SS; no port miss, as in r21. r20: **-10.3 ps at SS at 1 endpoint**; r19: +2.1 ps | r22, 24978d5; r21, 9b0cfce; r20, 2a3c6d2; r19, 1482255 |
+| max slew, capacitance (electrical) | within Liberty limits | pass, 25 of 25 items (r17: **0.514 ns at 81 pins** of one tie net in lane 0) | r22, 24978d5; r17, b6d2bc0 |
+| clock-pin slew (clocks) | at most 60 ps | pass, 44 of 44 items: 59.3 ps at TT at lane 0's `u_steer/mul_y[16]_reg`, 0 of 28,272 pins over; core_clk port skew 32.6 ps at SS (limit 47.2 ps); r19: 51.3 ps (r17: **65.4 ps at TT at 1 of 28,241 pins**) | r22, 24978d5; r19, 1482255; r17, b6d2bc0 |
+| outline | 4:1 strip, 54% utilization, die at most 74,745 um2 | 53.9% of the core; **die 562.032 x 142.560 um (80,124 um2)**, because the cells fill 56.7% of the frozen core (t16f) | r22, 24978d5 (r21's floorplan); t16f |
+| global route overflow | none | 0 | r21, 9b0cfce (r22 takes these stages from r21) |
+| detailed route | no violation | none (58 min 57 s at 12 threads, 34.8 GB peak; the sign-off routing check passes 6 of 6 items on r22: no open, short or rule violation) | r21, 9b0cfce; r22, 24978d5 |
+| DRC (rule deck) | no class beyond a stock block's | pass | r22, 24978d5 |
+| LVS | pass | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | r22, 24978d5 |
+| static IR drop | at most 2.4% (3% at 1.25 times the load) | on the shared 50 um array (17 VDD, 16 VSS bumps), with VSS given the M9 straps over the line buffers that lie under no VDD pad: VSS 2.09% (14.6 mV), VDD 1.64% (11.5 mV), by the whole run's IR check and by `signoff run --only ir` with the stale pending row removed; r21's equal M9 share: **VSS 2.43%**, VDD 1.51% | r22, 24978d5; r21, 9b0cfce |
+| clock insertion delay (core_clk), global skew | measured | 477.3 / 496.3 / 543.5 ps, 66.3 ps | r22 own check, 24978d5 |
+| port registers against the mean clock arrival | within 5% of the period (47.2 ps) | +31.1 ps, all 125 core_clk port registers inside (r18: **+52.4 ps, 29 outside**) | r22 own check, 24978d5; r18, 3647190 |
+| scan chains | 20, within 8 flops, hops at most 40 um | 20 of 1,403 to 1,405, longest hop 35.9 um | r22 own check, 24978d5 |
+| scan shift through every chain | all pass | 20 of 20 on the final netlist, 1,661 shift cycles | r22 own check, 24978d5 |
+| no control output unknown after reset (four-state) | pass | pass on the final netlist | r22 own check, 24978d5 |
+| SLVT share | at most 35% | 22.39% of standard cells | r22 own check, 24978d5 |
+| clock-domain crossings | every crossing listed and its scheme met | pass, 19 of 19; the raw reset pins reach only the synchronizer stages in func and bist (r18: **failed** `reset/core_rst_n`) | r22, 24978d5; r18, 3647190 |
+| hand-off views | built and read back | GDS, LEF (VDD 23 M8 and 85 M9 strap shapes, VSS 23 and 101), netlists, SPEF, Liberty at SS and FF, SDC of four modes (shift with `scan_en`'s 2.25 ns, `scan_in` held at 0 outside shift): every read-back passes; model against netlist within 5.4 ps | r22's database, `make handoff` |
+| CI (`.ci/run`, empty HOME) | about 20 minutes | passed in 27.1 min at the stop that landed 831dda9; on 7ae08b7, run beside r22's sign-off command, it failed when the kernel killed a C++ compiler for memory in a bench build of `scripts/assert_bench.sh`, which is no result on the code; not run alone on the commits after 831dda9, which add the mesh stage after the ECO (which CI does not run) and change the pending list, run records and documents | 831dda9; 7ae08b7 |
 
-Bold figures miss their target. r21's figures are those of its record (runs/r21_repair_run.rst), r20's of
-runs/r20_repair_run.rst, r19's of runs/r19_release_run.rst; the
-rows that name no check of the sign-off command come from the flow's logs and the own checks in that
-run. r18's and r17's are in runs/r18_release_run.rst and runs/r17_release_run.rst, r15's in
+Bold figures miss their target. r22's figures are those of its record (runs/r22_mesh_run.rst), r21's of
+runs/r21_repair_run.rst, r20's of runs/r20_repair_run.rst, r19's of runs/r19_release_run.rst; the rows
+that name no check of the sign-off command come from the flow's logs and the own checks in that run. r18's and r17's are in runs/r18_release_run.rst and runs/r17_release_run.rst, r15's in
 runs/r15_release_run.rst, and the trials t16a to t16f in runs/r16_placement_trials.rst.
 
 ## What is closed and what is open
 
-Closed in r21: setup and hold in every mode and corner (the slack check passes every item), crossings
-(with the reset entry narrowed to the test modes), electrical, DRC, LVS, grid, equivalence, rtl, gate
-simulation, structure, size, corners, parasitics, placement, macros, the bench, coverage and mutants;
-the scan, reset, BIST, SLVT, utilization, clock and chain own checks; every hand-off view read back with
-the constraints of 9f693ff. The four repairs are closed: `m_axis_tvalid` rises without waiting for
-`m_axis_tready` (`tvalid_first`), a core reset at the edge of a register or table access leaves the
+Closed in r22: setup and hold in every mode and corner (the slack check passes 81 of 81 items), IR on
+the shared bump array, crossings (with the reset entry narrowed to the test modes), electrical, DRC, LVS,
+grid, equivalence, rtl, gate simulation, structure, size, corners, parasitics, placement, macros, power,
+the bench, coverage and mutants, clocks, constrained, sdc, exceptions and routing; the scan, reset, BIST, SLVT, utilization, clock and chain own
+checks; every hand-off view read back. The four repairs are closed: `m_axis_tvalid` rises without waiting
+for `m_axis_tready` (`tvalid_first`), a core reset at the edge of a register or table access leaves the
 access whole (`reset_race`, and the crossings check finds the raw reset pins at the synchronizer stages
 alone in func and bist), `scan_en` is timed in shift (+1,729.8 ps at SS), and the IR check's feed points
-are one shared 50 um array, on which VSS misses (below).
+are one shared 50 um array, on which both rails now pass (VSS 2.09%, VDD 1.64%).
 
 Open, each with its figure and cause in `signoff/pending` where the sign-off command judges it:
 
-- **IR drop on the shared bump array.** VSS 2.43% (17.0 mV) against 2.4%, VDD 1.51% (r21's database,
-  `signoff run --only ir`; pending row `huckaback_skr:ir`). The worst point is in the north-west corner,
-  65 um from the nearest VSS bump and 21 um from a VDD bump. M8 and M9 carry the densest straps that the
-  width limit and the rule deck allow, and M7's are at their widest, so a mend has to share the mesh
-  unequally between the rails or change the floorplan. A mesh with two VSS straps for each VDD strap was
-  built on a copy of r21's database, but its IR run was stopped for the machine's memory before it reported.
-- **Not reported in r21.** constrained, exceptions, clocks, sdc, routing and the goals had not reported
-  when r21's sign-off command was stopped (r19 passed every item of the first five; the early sign-off
-  of r21's constraints passes in CI). A whole run takes over three hours after the layout's two and a
-  half.
-- **Die area.** 80,124 um2 against the 74,745 um2 goal (r21, as r20; r19: 80,031 um2). The redesigned
+- **The verdict line.** r22's whole run ends SIGNOFF FAIL only on the stale IR pending row, removed
+  after it; a whole run of this commit, which would end SIGNOFF OPEN on the die-area row if nothing else
+  changed, has not been made (over four hours).
+- **A stale comment in `flow/pdn.tcl`.** Above the mesh it still gives the bump counts of the two
+  arrays used before the shared one (20 VSS to 33 VDD) and r12's and r13's drops. The floorplan stage
+  hashes that file, so a correction reruns the whole layout; it waits for the next layout run.
+- **CI alone on these commits.** CI has not been run alone on the commits after 831dda9 (see the CI row).
+- **Die area.** 80,124 um2 against the 74,745 um2 goal (r22, as r21 and r20; r19: 80,031 um2). The redesigned
   solver's cells fill 56.7% of the frozen core at detailed placement after three changes that cut its area
   with no change of result, so the floorplan builds a larger 4:1 core at 54%. Three attempts have missed
   this target.
 - **Narrow tables.** With a kernel table that gives weight to about three taps and regularization 1, a flat
   field is not reproduced by the new solve or by r14's (review finding R8).
-- **Mutants.** r21's sign-off run caught 29 of 30. Survivor 24, the redundant term of the frame flush
+- **Mutants.** r22's sign-off run caught 29 of 30, as r21's. Survivor 24, the redundant term of the frame flush
   condition, was found redundant in r03, but the check leaves it as a survivor rather than a proved
   equivalent.
 - **`signoff run --release`** has not been run on any build. It needs a full run of its own (over three
@@ -191,7 +190,7 @@ floorplan), and runs `signoff run --early` on the stitched database.
 
 rebuilds the layout from the checkout to GDS (synthesis, floorplan and grid, scan swap, global placement,
 scan stitching, repair and detailed placement, clock tree, global route, detailed route, the ECO stage,
-fill, GDS), checks that the IR-drop feed points still match the layout, runs `signoff run
+the share of the M9 straps over the line buffers, fill, GDS), checks that the IR-drop feed points still match the layout, runs `signoff run
 signoff/huckaback_skr.toml` with every check, and runs the project's own checks on the final database:
 scan shift through every chain, the four-state reset simulation, the SLVT share, utilization, clock
 insertion and port-register skew, BIST by gate simulation, and the floorplan and chain check. It takes
@@ -222,9 +221,9 @@ did not show in its figures.
 
 Release 1.1 is commit 1482255. Its release run r19, hand-off views and figures are in
 runs/r19_release_run.rst. Release 1.0 is commit b6d2bc0, with run r17 in runs/r17_release_run.rst.
-The newest layout, r21 of 9b0cfce, is in runs/r21_repair_run.rst, and r20 of 2a3c6d2 in
-runs/r20_repair_run.rst. `signoff run --release` has not been
-run on any of them (see the top of this file).
+The newest layout, r22 of 24978d5, is in runs/r22_mesh_run.rst, r21 of 9b0cfce in
+runs/r21_repair_run.rst and r20 of 2a3c6d2 in runs/r20_repair_run.rst. `signoff run --release` has not
+been run on any of them (see the top of this file).
 
 The project needs these tools on the machine: `signoff` (the project's sign-off command), Yosys with
 `read_slang`, OpenROAD, KLayout with its Python module, Verilator, Icarus Verilog, Python 3 with NumPy, and
