@@ -70,7 +70,7 @@ it cannot pass while the die-area row stands.
 | SLVT share | at most 35% | 22.39% of standard cells | r22 own check, 24978d5 |
 | clock-domain crossings | every crossing listed and its scheme met | pass, 19 of 19; the raw reset pins reach only the synchronizer stages in func and bist (r18: **failed** `reset/core_rst_n`) | r22, 24978d5; r18, 3647190 |
 | hand-off views | built and read back | GDS, LEF (VDD 23 M8 and 85 M9 strap shapes, VSS 23 and 101), netlists, SPEF, Liberty at SS and FF, SDC of four modes (shift with `scan_en`'s 2.25 ns, `scan_in` held at 0 outside shift): every read-back passes; model against netlist within 5.4 ps | r22's database, `make handoff` |
-| CI (`.ci/run`, empty HOME) | about 20 minutes | passed in 27.1 min at the stop that landed 831dda9; on 7ae08b7, run beside r22's sign-off command, it failed when the kernel killed a C++ compiler for memory in a bench build of `scripts/assert_bench.sh`, which is no result on the code; not run alone on the commits after 831dda9, which add the mesh stage after the ECO (which CI does not run) and change the pending list, run records and documents | 831dda9; 7ae08b7 |
+| CI (`.ci/run`, empty HOME) | about 20 minutes | pass in 22.8 min on 8e6e128, alone on the machine (run beside r22's sign-off command on 7ae08b7, it failed when the kernel killed a C++ compiler for memory, which is no result on the code) | 8e6e128 |
 
 Bold figures miss their target. r22's figures are those of its record (runs/r22_mesh_run.rst), r21's of
 runs/r21_repair_run.rst, r20's of runs/r20_repair_run.rst, r19's of runs/r19_release_run.rst; the rows
@@ -97,7 +97,6 @@ Open, each with its figure and cause in `signoff/pending` where the sign-off com
 - **A stale comment in `flow/pdn.tcl`.** Above the mesh it still gives the bump counts of the two
   arrays used before the shared one (20 VSS to 33 VDD) and r12's and r13's drops. The floorplan stage
   hashes that file, so a correction reruns the whole layout; it waits for the next layout run.
-- **CI alone on these commits.** CI has not been run alone on the commits after 831dda9 (see the CI row).
 - **Die area.** 80,124 um2 against the 74,745 um2 goal (r22, as r21 and r20; r19: 80,031 um2). The redesigned
   solver's cells fill 56.7% of the frozen core at detailed placement after three changes that cut its area
   with no change of result, so the floorplan builds a larger 4:1 core at 54%. Three attempts have missed
